@@ -1,0 +1,13 @@
+BUILD := build
+THREADS ?= 8
+PIVOT_PASSES ?= 1
+
+RTL_KIT := rtl/sky130/sl_sram_512x32.sv rtl/sky130/sl_clock_gate.sv rtl/sky130/sl_clock_mux.sv rtl/sky130/sl_sync.sv rtl/sky130/sl_reset_sync.sv
+RTL_UNITS := rtl/sl_hit_capture.sv rtl/sl_coincidence.sv rtl/sl_roi_former.sv rtl/sl_window_lookup.sv rtl/sl_confirm.sv rtl/sl_sorter.sv rtl/sl_config.sv rtl/sl_ring_node.sv rtl/sl_idle_control.sv
+RTL := rtl/sl_pkg.sv $(RTL_KIT) $(RTL_UNITS) rtl/sector_logic.sv
+
+.PHONY: all
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
