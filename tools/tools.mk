@@ -1,0 +1,4 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy sim
+EQCHECK := eqcheck
