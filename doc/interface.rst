@@ -121,7 +121,8 @@ Status Name       Meaning
 ====== ========== =====================================================
 
 A fetch replaces the data bytes with the read data register, which holds the
-data of the last read request that completed. It is not reset. The outcome
+data of the last read request that completed. A read that ends in error loads
+zero. The register is not reset. The outcome
 stays until the next accepted command, and a ring reset sets it to none.
 
 A write or read request is accepted only when no access is in progress on
@@ -155,6 +156,8 @@ Case                                                     Outcome
 ======================================================== =========================================================
 ``hit_strobe`` one cycle after an accepted strobe        dropped, never loaded, counted in the overrun counter
 ``hit_strobe`` two or more cycles after an accepted one  accepted
+``hit_strobe`` while the core is in reset                 ignored and not counted
+status write at the edge of a counted strobe             the write wins and both counters read 0
 ring access and pipeline read of the same memory         never at the same edge; the ring access waits for a free edge
 ring write and a crossing in flight that reads that word order free: the crossing sees the old or the new word
 mask or threshold write and a crossing in flight         order free: the crossing sees the old or the new value
