@@ -8,8 +8,9 @@ specification.
 Ports
 -----
 
-Every input is captured by a register at the block edge, and every output
-comes straight from a register.
+Every data input is captured by a register at the block edge, and every
+output comes straight from a register. ``test_mode`` is static and drives the
+ring clock mux and the reset bypass directly.
 
 ===================== ====== ===== ========= ============================================
 Port                  Width  Dir   Clock     Use

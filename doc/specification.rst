@@ -8,9 +8,7 @@ with twelve sky130_sram_2kbyte_1rw1r_32x512_8 macros, and the same RTL is
 synthesized on IHP SG13G2 as a reference. Only the wrappers around memories,
 clock cells and synchronizers differ between the two kits.
 
-Ports, registers and the register ring are given in the interface
-description (Sector logic interface). This document gives the function, the
-pipeline, the clocks and resets, and the physical plan.
+Ports, registers and the register ring are given in Sector logic interface.
 
 Function
 --------
@@ -209,7 +207,7 @@ Edge Work                                                             Unit
 12   inner window and tile mask matched                               ``sl_confirm``
 13   pairwise rank and adjacency of the region bests                  ``sl_sorter``
 14   first and second outputs selected                                ``sl_sorter``
-15   output registers drive ``cand_strobe``, ``cand_first``, ``cand_second`` ``sl_sorter``
+15   output registers drive the ``cand_`` ports                      ``sl_sorter``
 ==== ================================================================ ====================
 
 The latency is 15 cycles, against 16 allowed. With ``PIVOT_PASSES`` = 2 the
@@ -250,20 +248,20 @@ two cycles apart, a free edge comes within two cycles.
 Clocks, resets and modes
 ------------------------
 
-=========== ========================== ==================================
-Clock       Period                     Notes
-=========== ========================== ==================================
-core_clk    9.98 ns (func), 40 ns (test) 2.5 times the 40.08 MHz crossing clock
-ring_clk    40 ns                      asynchronous to core_clk
-=========== ========================== ==================================
+=========== ============================= =======================================
+Clock       Period                        Notes
+=========== ============================= =======================================
+core_clk    9.98 ns (func), 40 ns (test)  2.5 times the 40.08 MHz crossing clock
+ring_clk    40 ns                         asynchronous to core_clk
+=========== ============================= =======================================
 
-=========== ============ ========= =================================
-Mode        ``scan_en``  ``test_mode`` core_clk
-=========== ============ ========= =================================
-func        0            0         9.98 ns
-shift       1            1         40 ns
-capture     free         1         40 ns
-=========== ============ ========= =================================
+=========== ============ ============== ==========
+Mode        ``scan_en``  ``test_mode``  core_clk
+=========== ============ ============== ==========
+func        0            0              9.98 ns
+shift       1            1              40 ns
+capture     free         1              40 ns
+=========== ============ ============== ==========
 
 In both test modes the clock mux behind ``sl_clock_mux`` puts the ring
 domain on core_clk, so every scan chain shifts on one clock.
@@ -321,3 +319,328 @@ With ``test_mode`` high, each domain reset comes straight from its port,
 which the tester holds inactive, so the synchronizer registers sit on the
 scan chains as plain data. ``scan_en`` drives the test enable of every clock
 gate.
+
+Floorplan
+---------
+
+The block is a rectangle with its long side on the west, where the hit map
+arrives. The twelve memories form a stack of two columns and six rows against
+the east edge, and a band of standard cells runs the full height of the west
+side beside them. Signals route on met1 to met4, and met5 carries only the
+power grid. Nothing routes over the macros, whose met1 to met4 are
+obstructed.
+
+Outline
+~~~~~~~
+
+The core height is set by the memory stack. Six rows of macros 416.54 um
+high, five 60 um channels between the rows and a 40 um channel above and
+below the stack give 6 x 416.54 + 5 x 60 + 2 x 40 = 2,879.24 um. The top
+edge of a macro routes cleanly only where it lies 0.8 to 1.5 um above a
+multiple of 6.9 um, so every top edge is placed 1.1 um above one and the row
+pitch is 69 x 6.9 = 476.1 um. The row channels are then 59.56 um, the channel
+below the stack grows to about 43 um, and the core is 1,059 cell rows high
+(2,880.48 um).
+
+The east block holds two macro columns of 683.1 um, a 60 um channel between
+them and a 60 um channel along the east edge, which is 2 x 683.1 + 2 x 60 =
+1,486.2 um, or 1,486.7 um after rounding to the site width.
+
+The width W of the west band follows from the first synthesis. Utilization
+is the area of all standard cells, every flip-flop counted at its scan size
+and tap cells included, over the band area of W x 2,880 um. Taps placed every
+14 um in a checkerboard take 0.46 / 28 = 1.6% of the band, so W = A / (2,880
+um x (0.55 - 0.016)) for a cell area A. The planned 0.8 to 0.9 mm² of cells
+gives W of 520 to 586 um (estimate). With W = 550 um the core is 2,037 by
+2,880 um (5.87 mm²) and 1.41 times as tall as it is wide, and a 10 um margin
+on every side makes the die about 2,057 by 2,902 um (5.97 mm²), inside the 7
+mm² of the die plan. Cells of 0.85 mm² and the macros then fill about 73% of
+the core. The floorplan check reports the utilization, the ratio of cell and
+macro area to the core area, and the aspect ratio.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Region
+     - Extent
+     - Contents
+   * - West band
+     - W wide, full height
+     - ring node and configuration registers at the north end, input
+       registers beside their pins, channel masks, coincidence array in
+       channel order (wire section north, strip section south), RoI former
+       rows beside their wire channels, ``inner_map`` and ``inner_tile``
+       registers and their delay line at the south end
+   * - Row channels
+     - 59.56 um between rows, 40 um above and about 43 um below the stack
+     - capture registers at the memory data pins, address drivers, column
+       select, confirmation match, and in the middle channel (rows 2 and 3)
+       the sorter with its output registers at the east end
+   * - Column channel
+     - 60 um between the columns
+     - port 1 address drivers of the west column, port 0 address and control
+       drivers of the east column
+   * - East channel
+     - 60 um along the east edge
+     - port 1 address drivers of the east column
+
+The channels hold only this memory-side logic. General logic is kept out of
+them by soft blockages, to leave the routing at the channel mouths to the
+memory buses. Every memory input is driven from a register through at most
+one multiplexer and a strong driver placed at the pin.
+
+Memory stack
+~~~~~~~~~~~~
+
+Rows are numbered from the north.
+
+===== =========== ==================== ======================
+Row   Orientation West column          East column
+===== =========== ==================== ======================
+0     MX          window map 0         confirmation copy 0
+1     MX          window map 1         window map 3
+2     MX          window map 2         confirmation copy 1
+3     R0          window map 6         confirmation copy 3
+4     R0          window map 5         window map 7
+5     R0          window map 4         confirmation copy 2
+===== =========== ==================== ======================
+
+The window maps sit in the west column, nearest the RoI former, except maps
+3 and 7. The maps and confirmation copies of regions 0 to 3 are in the north
+half, level with the RoI former rows of half 0, and those of regions 4 to 7
+in the south half.
+
+Macros are placed in R0 and MX only, which keeps their met4 pins vertical.
+In R0 the data pins of port 0 are on the bottom edge and those of port 1 on
+the top edge, with port 0 address and control on the west edge and port 1
+address on the east edge. The north rows are mirrored, so both halves turn
+the read-only port 1 toward the middle channel, between rows 2 and 3. That
+channel carries the least memory wiring and takes the sorter.
+
+Pins
+~~~~
+
+===== ================================================================= ======
+Edge  Pins                                                              Count
+===== ================================================================= ======
+West  ``hit_strobe``, ``hit_wire_*``, ``hit_strip_*``                   1,057
+North ``ring_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` 54
+South ``core_clk``, ``core_rst_n``, ``inner_map``, ``inner_tile``       34
+East  ``cand_strobe``, ``cand_first``, ``cand_second``                  49
+===== ================================================================= ======
+
+The west pins are on met3, centred on the edge at the pitch derived under
+Budgets and ordered by channel from the north. The four wire layers of one
+channel sit side by side (l0, l1, l2, pivot), from channel 0 at the north end
+to channel 191. Then
+comes ``hit_strobe``, and then the three strip layers of each channel in the
+same way (l0, l1, pivot), from channel 0 to channel 95 at the south end. A
+wire pivot window of 15 channels then spans about 60 neighbouring pins. The
+east pins are on met3 at the same pitch, centred on the middle row channel
+beside the sorter output registers. The north and south pins are on met2,
+spread evenly over the span of the west band.
+
+Clock tree and gating
+---------------------
+
+``core_clk`` enters on the south edge. Its tree has a free branch and a gated
+branch below the root clock gate ``u_core_gate``. Every clock gate is an
+instance of ``sl_clock_gate`` in the RTL, and synthesis infers none.
+``ring_clk`` enters on the north edge and reaches the ring node through
+``sl_clock_mux`` without a gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Branch
+     - Sinks
+     - Gate enable
+   * - Free
+     - edge-1 valid and strobe spacing, core reset synchronizer, core side of
+       the handshake (request synchronizer, acknowledge, request-seen-low
+       flag, access-active flag), root gate hold register
+     - none
+   * - Free, leaf gates
+     - hit map, ``inner_map`` and ``inner_tile`` input registers
+     - ``hit_strobe`` while the edge-1 valid is low
+   * - Gated
+     - valid bits from edge 2 on, ``cand_strobe``, counters, configuration
+       registers
+     - root gate only
+   * - Gated, bank gates
+     - each datapath register bank
+     - the valid bit entering that bank, held for both cycles with two passes
+   * - Gated, bank gate
+     - output data registers (reset, loaded with zero when no candidate
+       enters)
+     - the valid bit entering edge 15, or ``cand_strobe``
+   * - Gated, memory gates
+     - clock pin of each memory
+     - a pipeline read or ring access of that memory at the next edge
+
+The enable of the root gate is the edge-1 valid or a hold register on the
+free branch. At every edge the hold register is loaded with the valid bits
+below the output stage and the handshake busy flag (request seen, acknowledge
+high or an access active), so the gate stays open for the edge after each of
+them. The edge-1 valid is set at edge 1, so the gate is open for edge 2. The
+hold register is set by the core reset, and the gated branch runs while the
+core is in reset. ``hit_strobe`` never reaches the root gate, because its input delay counts
+from the mean clock arrival at the registers, which lies a whole insertion
+delay after the root gate. Only the input leaf gates take it, one level above
+their registers.
+
+With the strobe stopped, the pipeline drained and no ring access in progress,
+only the free branch of core_clk runs. The standard-cell power in that state
+must be at most 15% of that at the sustained load of two crossings per five
+cycles.
+
+The core skew must be at most 0.6 ns over every core_clk register and every
+memory clock pin, at every corner. A memory clock pin behind its own gate
+would sit one tree level above the capture registers beside it, so each
+memory gate is matched in cell and load to a bank gate, and the memory clock
+pins are balanced with the register tree. The free and gated branches are
+balanced against each other, because the edge-1 registers on the free branch
+launch into the gated banks.
+
+Power grid
+----------
+
+The standard-cell rows are fed by met1 rails. Vertical met4 straps run over
+the west band and the channels, and horizontal met5 straps run over the whole
+core, the macros included. The met4 straps stop at the macros, whose met4 is
+obstructed. The supply pins of each macro (``vccd1`` and ``vssd1``, vertical
+met4 stripes along its west and east edges) are joined to the met5 straps by
+a via at every crossing.
+
+===== ========== ========= ========= ===================================
+Layer Direction  Width     Pitch     Extent
+===== ========== ========= ========= ===================================
+met1  horizontal 0.48 um   cell rows every standard-cell row
+met4  vertical   1.6 um    54.4 um   west band and channels
+met5  horizontal 3.2 um    108.8 um  whole core, out to the block edge
+===== ========== ========= ========= ===================================
+
+The block is fed at the west and east ends of its met5 straps, where the
+supply ring of the chip meets it, and these ends are the sources for the
+static drop analysis. The drop is measured from them, so the drop in the chip
+grid up to those points is not part of the block limit. The static drop must
+be at most 3% of the supply on each rail, which is 54 mV at tt, with the
+power of the sustained workload and each memory at 4 mW.
+
+Test
+----
+
+Every register is a scan register. In both test modes the ring domain runs
+on core_clk through ``sl_clock_mux``, so a chain can hold registers of either
+domain and every chain shifts on the one clock.
+
+============ ===================================================================
+Item         Rule
+============ ===================================================================
+Chains       16, chain *i* from ``scan_in[i]`` to ``scan_out[i]``
+Balance      the longest chain at most 10% longer than the shortest
+Stitching    by location, after global placement
+Shift clock  core_clk at 40 ns
+``scan_en``  own buffer tree, to every scan register and clock gate test enable
+Chain ends   no chain ends on the first stage of a synchronizer
+============ ===================================================================
+
+A chain that ended on the first stage of a synchronizer would load that stage
+with the route to a ``scan_out`` pin and shorten its resolution time. The
+reset bypass of the test modes is given under Clocks, resets and modes. Its
+multiplexer is listed as a test-mode crossing, and the shift simulation
+passes both values through every reset synchronizer register. The project's
+own checks are that shift simulation through every chain and a four-state
+simulation in which no control output is unknown after reset.
+
+Budgets
+-------
+
+Setup is checked at ss_100C_1v60 and hold at ss, tt and ff_n40C_1v95. The
+uncertainty is 0.3 ns for setup and 50 ps for hold in every mode. OCV is 5%
+on cells and nets and 10% on the memories, whose timing view is typical only,
+and the figures that rest on that view are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Budget
+     - Derivation
+     - Figure
+   * - Register to register at ss
+     - 9.98 ns less 0.3 ns of uncertainty, less a 5% late derate on the path
+     - about 9.2 ns of path delay
+   * - Memory read to capture register (estimate)
+     - half period of 4.99 ns, less the macro delay after the falling edge
+       (0.38 to 0.53 ns in the view, taken as 0.6 ns, plus 10%, so 0.66 ns),
+       0.3 ns of uncertainty and about 0.15 ns of setup, less a 5% derate
+     - about 3.7 ns of wire and buffer
+   * - Memory data output load (estimate)
+     - limit of the memory view
+     - at most 27.6 fF, so the capture register or one buffer is placed at
+       the pin
+   * - ``hit_*`` to input register
+     - 9.98 - 4.0 - 0.3 ns
+     - 5.68 ns
+   * - ``inner_*`` to input register
+     - 9.98 - 5.0 - 0.3 ns
+     - 4.68 ns
+   * - Output register to ``cand_*``
+     - 9.98 - 4.5 - 0.3 ns
+     - 5.18 ns
+   * - ``ring_in_*`` and ``ring_out_*``
+     - 40 - 16 - 0.3 ns
+     - 23.7 ns
+   * - Scan ports and ``scan_en`` in the test modes
+     - 40 ns less 40% of 40 ns and 0.3 ns
+     - 23.7 ns
+   * - West pin pitch
+     - 2,880 um over 1,057 pins
+     - 2.72 um, one pin in four met3 tracks of 0.68 um
+   * - Reset low time
+     - eight ring_clk cycles, against the 150 ns that the core reset needs
+       (Minimum length)
+     - 320 ns, 170 ns of margin
+
+IHP reference
+-------------
+
+The same RTL is synthesized on IHP SG13G2 as a reference netlist. Only the
+wrappers differ.
+
+================== ========================================== ===============================
+Wrapper            sky130                                     SG13G2
+================== ========================================== ===============================
+``sl_sram_512x32`` sky130_sram_2kbyte_1rw1r_32x512_8          RM_IHPSG13_2P_512x32_c2_bm_bist
+``sl_clock_gate``  sky130_fd_sc_hd__sdlclkp_4                 sg13g2_slgcp_1
+``sl_clock_mux``   sky130_fd_sc_hd__mux2_4                    sg13g2_mux2_2
+``sl_sync``        sky130_fd_sc_hd__dfrtp_1                   sg13g2_dfrbpq_1
+``sl_reset_sync``  sky130_fd_sc_hd__dfxtp_1 (core reset),     sg13g2_dfrbpq_1, sg13g2_mux2_2
+                   sky130_fd_sc_hd__dfrtp_1 (ring reset),
+                   sky130_fd_sc_hd__mux2_4
+================== ========================================== ===============================
+
+In ``sl_sram_512x32`` port 0 is on port A of the SG13G2 macro and port 1 on
+port B, with A_DLY and B_DLY tied high. Port A writes whole words and port B
+only reads. SG13G2 has no flip-flop without a reset pin, so the core reset
+synchronizer, which samples the reset as data, ties that pin inactive.
+
+The SG13G2 macro returns read data within the cycle and the sky130 macro
+after the falling edge. Both are captured at the next rising edge, so the two
+netlists behave alike cycle by cycle. Neither macro defines the result of a
+write and a read of the same memory at the same edge. This is why a ring
+access never meets a pipeline read of the same memory (Register ring access),
+and the rule keeps the netlists equal where the macros differ.
+
+The reference netlist and the final sky130 netlist run the sustained workload
+side by side in the simulator, after the same map contents are loaded
+through the ring. ``cand_strobe``, ``cand_first``, ``cand_second``,
+``ring_out_frame`` and ``ring_out_data`` must be equal in every cycle.
+``scan_out`` is left out, because only the sky130 netlist has stitched
+chains.

@@ -1,0 +1,193 @@
+Design review
+=============
+
+Each row below is a case in which the plan of the sector logic failed, or
+was found to hold, when worked through step by step. The fix is now part of
+the Sector logic specification or the Sector logic interface, and the last
+column names the test or run that shows the case closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 32 23
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - high
+     - With the strobe stopped, a ring write opened the root gate through the
+       synchronized request, but the acknowledge register sat below that
+       gate. When the request fell the enable fell with it, the acknowledge
+       never returned low and map loading stopped after the first word. After
+       a core reset the flag that records the request seen low was never
+       clocked, so the first access hung.
+     - The core side of the handshake is on the free branch, and the root
+       gate stays open while the handshake is busy on either side
+       (Sector logic specification, Clock tree and gating).
+     - Testbench with the strobe stopped: back-to-back ring writes and reads,
+       an access in the first cycle after each reset, and a ring reset in
+       each handshake phase.
+   * - DR-2
+     - high
+     - A bank gated by its own valid bit could not clear that bit. A crossing
+       then repeated down the pipeline, ``cand_strobe`` stayed high and the
+       root gate never closed. Output data registers without reset kept their
+       start value while ``cand_strobe`` was low, and with two passes the
+       second half of the pivots was lost.
+     - Valid bits, ``cand_strobe`` and the counters are clocked in every
+       cycle of the root gate. Each datapath bank is gated by the valid bit
+       entering it, held for both cycles with two passes. The output data
+       bank is reset, is enabled by the entering valid or ``cand_strobe``,
+       and loads zero when nothing enters.
+     - Testbench runs at two crossings per five cycles and at one per two
+       cycles, checking both words for zero in every cycle without
+       ``cand_strobe`` and after reset. Gate-level simulation from random
+       and all-ones start states.
+   * - DR-3
+     - high
+     - ``hit_strobe`` drove the root gate enable. Its 4.0 ns input delay
+       counts from the mean clock arrival at the registers, a whole insertion
+       delay (2 to 4 ns at ss) after the root gate, which left about 1 ns for
+       1.2 to 1.8 ns of buffers, wire and OR gate.
+     - The input registers sit on the free branch under leaf gates enabled
+       by ``hit_strobe``. The root gate opens from the edge-1 valid in time
+       for edge 2, and the latency is unchanged.
+     - Placed timing at ss, with the clock gating checks on ``hit_strobe``
+       to the input leaf gates and on the root gate enable.
+   * - DR-4
+     - high
+     - The executing node forwarded hop count 0, so every later node also
+       executed the frame and a fetch returned the answer of the last node in
+       the chain.
+     - The executing node forwards hop count 255, and a chain holds at most
+       255 nodes.
+     - Testbench ring run: a frame with hop count 0 leaves with 255, and one
+       arriving with 255 passes unexecuted with 254.
+   * - DR-5
+     - high
+     - The reset synchronizers are on the scan chains. In shift, a 0 passing
+       through a synchronizer output cleared the valid and control registers
+       on the same chains, and in capture it cleared the state just captured.
+     - With ``test_mode`` high each domain reset comes from its port, which
+       the tester holds inactive, and the synchronizer registers are plain
+       data on the chains. The bypass is listed as a test-mode crossing.
+     - Shift simulation through every chain, with a pattern that passes both
+       values through every reset synchronizer register.
+   * - DR-6
+     - medium
+     - A write frame carried its status out with byte 1, but the request rose
+       only after byte 7. A core reset in between gave an accepted status and
+       then dropped the write, so a map word could stay stale without notice.
+     - The status byte says only whether the node took the command, and a
+       later fetch returns the outcome. A write cut by a core reset reports
+       aborted (R2-3).
+     - Testbench: a core reset in each ring cycle of a write frame, each
+       followed by a fetch.
+   * - DR-7
+     - medium
+     - ``scan_en`` was held static in every mode. The check for unconstrained
+       paths fails where an inserted scan enable is held constant, and the
+       paths from ``scan_en`` into capture were never timed.
+     - ``scan_en`` is left free in capture mode and timed against its port
+       budget. ``test_mode`` stays static in every mode.
+     - The early sign-off run, and the full sign-off run in capture mode.
+   * - DR-8
+     - medium
+     - The memory timing view limits the address and mask pins to a 0.04 ns
+       transition, which no sky130_fd_sc_hd driver meets through one
+       multiplexer at ss. The electrical check fails on all 264 such pins (22
+       per macro) and the flow's repair stops. Port 1 address pins also lie
+       on three edges of the macro.
+     - These pins are macro pin exceptions held to the transition limit of
+       the constraints. The flow reads run-time copies of the timing view
+       without that limit and of the LEF with antenna gate area added. A
+       strong driver is placed at each pin, and the port 1 address register
+       is split by edge.
+     - Sign-off electrical and antenna checks, and the placed timing report.
+   * - DR-9
+     - medium
+     - With separate north and south bands, the estimated 0.8 mm² of cells
+       filled only about 40% of the area outside the macros and channels, so
+       55% utilization and a 1.4:1 outline could not both hold.
+     - The ring, configuration and inner logic move into the west band. The
+       band width follows the first synthesis at 55% and the height follows
+       the memory stack (Sector logic specification, Floorplan).
+     - The floorplan check's utilization and aspect ratio at the first
+       placement.
+   * - DR-10
+     - medium
+     - A memory clock pin behind its own gate sat one tree level above the
+       capture registers beside it, 0.34 to 0.48 ns early at ss, which is
+       most of the 0.6 ns skew limit.
+     - Each memory clock gate is matched in cell and load to a bank gate, and
+       the memory clock pins are balanced with the register tree.
+     - Skew measurement over every core_clk register and memory clock pin at
+       ss, tt and ff on the first clock tree.
+   * - DR-11
+     - medium
+     - A candidate of pT class 0 kept its valid bit, could be confirmed, and
+       then outranked a real candidate, because confirmation is the first
+       sorting key.
+     - A candidate whose pT class is 0 or below the output threshold is
+       dropped at edge 9, before confirmation and sorting.
+     - Testbench: two confirmed candidates of pT class 0 and an unconfirmed
+       one of class 12 in one crossing.
+   * - R2-1
+     - high
+     - An asynchronous core reset during a memory write could pulse a memory
+       clock or change its controls inside the setup window, and so corrupt
+       a word without any report.
+     - The assertion of the core reset passes through the two-stage
+       synchronizer as well as its release, so the domain enters and leaves
+       reset at a clock edge. An access latched at an edge completes, and the
+       clearing of its controls after that edge is a timed path.
+     - Sign-off timing (recovery, removal and the memory pin checks through
+       the reset tree), the crossings check of the reset synchronizer, and
+       the testbench reset runs.
+   * - R2-2
+     - high
+     - A ring reset during a map readback with the strobe stopped could leave
+       the access half done under a closed root gate. The next write was then
+       acknowledged falsely.
+     - The core keeps an access-active flag on the free branch and includes
+       it in the root gate enable. It finishes an access whose request was
+       withdrawn, raises no acknowledge for it, and takes no new request
+       while one is active.
+     - Testbench reset run: a ring reset during a readback with the strobe
+       stopped, then a write whose outcome must be done.
+   * - R2-3
+     - medium
+     - The fetch status busy meant both an access in progress and an access
+       dropped by a core reset.
+     - A separate status, aborted (0xC), is held until the next accepted
+       command. Busy means only an access in progress.
+     - Testbench reset run: a core reset in each ring cycle of a write frame,
+       then a fetch.
+   * - R2-4
+     - medium
+     - A ring reset of one node cut a frame short, and the next node executed
+       it with the missing bytes read as zero.
+     - ``ring_in_frame`` is high for all eight bytes, with a low cycle
+       between frames. A node starts a frame only after a low cycle and
+       executes only a frame of exactly eight bytes.
+     - Testbench ring run with frames cut short and frames that run long.
+   * - R2-5
+     - medium
+     - With two passes, a dropped strobe could overwrite the input register
+       while it is held for the second pass.
+     - No change was needed. The input register gates are enabled by
+       ``hit_strobe`` only while the edge-1 valid is low, so a dropped strobe
+       never loads them.
+     - Testbench strobes one cycle apart, on the one-pass build. The two-pass
+       build is synthesized once for its cell count and is not simulated, so
+       no run covers this case at two passes.
+   * - R2-6
+     - medium
+     - Duplicate removal was undefined for three adjacent candidates.
+     - The specification defines adjacency with diagonals, the ranking order
+       (confirmation, pT class, RoI number) and the rule that only a
+       surviving candidate removes a neighbour, and gives an example.
+     - Testbench run of the review cases, with the three-column example of
+       the specification.
