@@ -207,7 +207,7 @@ Edge Work                                                             Unit
 12   inner window and tile mask matched                               ``sl_confirm``
 13   pairwise rank and adjacency of the region bests                  ``sl_sorter``
 14   first and second outputs selected                                ``sl_sorter``
-15   output registers drive the ``cand_`` ports                      ``sl_sorter``
+15   output registers drive the ``cand_`` ports                       ``sl_sorter``
 ==== ================================================================ ====================
 
 The latency is 15 cycles, against 16 allowed. With ``PIVOT_PASSES`` = 2 the
