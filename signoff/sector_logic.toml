@@ -1,0 +1,86 @@
+include = "signoff/sector_logic.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/sector_logic.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# memories
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM view limits these inputs to a 0.04 ns transition, which no sky130_fd_sc_hd driver meets at the slow corner, so they are held to the SDC's limit"
+
+# clock domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_request"]
+reason = "ring request into core_clk through u_config.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.core_ack", "u_config.core_ready"]
+reason = "acknowledge and core ready into ring_clk through u_ring_node.u_ack_sync and u_ring_node.u_ready_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core reset sampled as data by the two-stage synchronizer u_core_reset_sync, so it asserts and releases at a core_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "ring reset clears the two-stage synchronizer u_ring_reset_sync at once, and its release reaches ring_clk through both stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_write", "u_ring_node.ring_address", "u_ring_node.ring_write_data"]
+reason = "command, address and data are held while the request is high, and the core copies them under the clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.core_read_data", "u_config.core_error"]
+reason = "read data and error are held while the acknowledge is high, and the ring node loads them only when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "with test_mode high each reset bypasses its synchronizer and comes straight from its port, which the tester holds inactive"
+
+# scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout, and scan_en is low in functional use"
+
+# power
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
