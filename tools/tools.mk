@@ -2,3 +2,24 @@ SYNTH := gatesyn
 PNR := laypnr
 SIM := poppy sim
 EQCHECK := eqcheck
+
+SYNTH_DIR := $(BUILD)/synth
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/sector_logic.v
+
+# rebuilt whenever PIVOT_PASSES differs from the last synthesis
+$(SYNTH_DIR)/parameters: FORCE
+	@mkdir -p $(@D)
+	@echo "PIVOT_PASSES=$(PIVOT_PASSES)" | cmp -s - $@ || echo "PIVOT_PASSES=$(PIVOT_PASSES)" > $@
+
+$(SYNTH_DIR)/sector_logic.v: $(RTL) $(wildcard constraints/*.sdc) tools/synth.tcl $(SYNTH_DIR)/parameters
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(PIVOT_PASSES) $(THREADS) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp constraints/func.sdc $(SYNTH_DIR)/sector_logic.sdc
+	cp constraints/electrical.sdc $(SYNTH_DIR)/electrical.sdc
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+.PHONY: FORCE
+FORCE:
