@@ -15,8 +15,8 @@ module sl_reset_sync #(
     .L_HI (tie_high)
   );
 
-  // with SYNC_ASSERT the raw reset is sampled as data; the kit has no flop
-  // without a reset pin, so that pin is tied off
+  // with SYNC_ASSERT the raw reset is sampled as data, and the reset pin is
+  // tied off because the kit has no flop without one
   if (SYNC_ASSERT) begin : g_sync_assert
     sg13g2_dfrbpq_1 u_first (
       .CLK     (clk),

@@ -10,8 +10,7 @@ module sl_sram_512x32 (
   output logic [31:0] read_data
 );
 
-  // port 0 on A, port 1 on B; the delay selects are tied high and the BIST
-  // inputs are held off
+  // port 0 on A and port 1 on B, delay selects tied high as the macro requires
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (read_write_enable),

@@ -1,0 +1,152 @@
+Port record
+===========
+
+The sector logic was first built on IHP SG13G2 and is ported to sky130 with
+the same RTL. Memories, clock cells and synchronizers sit behind the kit
+wrappers, so the port replaces the cells inside them, the libraries and the
+constraints that name cells. The SG13G2 netlist is kept as a reference and
+runs beside the sky130 netlist in the simulator, as given in the Sector logic
+specification, section IHP reference.
+
+Cells and memories
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - Item
+     - SG13G2
+     - sky130
+     - Reason and difference
+   * - ``sl_sram_512x32``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - The 512 x 32 two-port macro of each kit. Port 0 (read and write) is on
+       port A and on the 1rw port, port 1 (read only) on port B and on the
+       read-only port. Writes are whole words, so the SG13G2 bit mask and the
+       sky130 byte mask are tied to all ones. A_DLY and B_DLY are tied high as
+       the SG13G2 macro requires, and its BIST inputs are held off.
+   * - Memory read
+     - data after the rising edge, 6.6 ns later at slow_1p08V_125C
+     - data after the falling edge, 0.38 to 0.53 ns later in the typical view
+     - Both kits capture the word in registers at the next rising edge, so the
+       pipeline is cycle-identical. On sky130 the read has half a period, which
+       is why the capture registers are placed at the data pins.
+   * - ``sl_clock_gate``
+     - sg13g2_slgcp_1
+     - sky130_fd_sc_hd__sdlclkp_4
+     - Latch-based gate with a test enable, 123 in the netlist. SG13G2 has
+       this gate in one size only.
+   * - ``sl_clock_mux``
+     - sg13g2_mux2_2
+     - sky130_fd_sc_hd__mux2_4
+     - Ring clock mux. Both cells name the select pin S.
+   * - ``sl_sync``
+     - sg13g2_dfrbpq_1
+     - sky130_fd_sc_hd__dfrtp_1
+     - Two flip-flops with an active-low reset in each kit.
+   * - ``sl_reset_sync``, core
+     - sg13g2_dfrbpq_1, reset pin tied high by sg13g2_tiehi
+     - sky130_fd_sc_hd__dfxtp_1
+     - The core reset is sampled as data. SG13G2 has no flip-flop without a
+       reset pin.
+   * - ``sl_reset_sync``, ring
+     - sg13g2_dfrbpq_1, D tied high by sg13g2_tiehi
+     - sky130_fd_sc_hd__dfrtp_1, D tied high by sky130_fd_sc_hd__conb_1
+     - Asynchronous assertion, synchronized release.
+   * - Reset bypass
+     - sg13g2_mux2_2
+     - sky130_fd_sc_hd__mux2_4
+     - Selects the port reset in test mode.
+   * - Clock buffers
+     - none
+     - chosen by the clock tree builder of the layout
+     - Synthesis maps no clock buffers. The SG13G2 reference is a
+       synthesized netlist without a clock tree.
+   * - Other registers
+     - sg13g2_dfrbpq_1
+     - sky130_fd_sc_hd__dfxtp_1 and sky130_fd_sc_hd__dfrtp_1
+     - Mapped by synthesis. A register without reset has its reset pin tied
+       inactive on SG13G2.
+   * - Registers that reset to one
+     - sg13g2_dfrbpq_1 holding the complement
+     - sky130_fd_sc_hd__dfstp_1 and sky130_fd_sc_hd__dfstp_4
+     - SG13G2 has no flip-flop with a set pin apart from its scan flip-flop.
+       The eight registers (two threshold bits, the crossing number, the root
+       gate hold, two frame count bits and one outcome bit) keep their names
+       but not their polarity.
+   * - Scan
+     - none
+     - scan flip-flops and 16 chains, inserted in the layout
+     - ``scan_out`` is low in the reference and is not compared.
+
+Constraints
+-----------
+
+The functional constraints are written for sky130. The reference synthesis
+reads a copy that a script makes at build time, with the changes below.
+Clocks, port delays, crossing bounds, uncertainty, the 5% derate on cells and
+nets, the output load and the transition limit are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 22 28
+
+   * - Constraint
+     - sky130
+     - SG13G2 reference
+     - Reason
+   * - Library corner
+     - ss_100C_1v60, typical SRAM view
+     - slow_1p08V_125C for cells and SRAM
+     - The slow corner of each kit.
+   * - ``set_driving_cell`` on ``core_clk`` and ``ring_clk``
+     - sky130_fd_sc_hd__clkbuf_8
+     - sg13g2_buf_8
+     - SG13G2 has no separate clock buffer, and buf_8 is its buffer of the
+       same strength.
+   * - ``set_driving_cell`` on the other inputs
+     - sky130_fd_sc_hd__buf_2
+     - sg13g2_buf_2
+     - The same size from the kit's own library.
+   * - SRAM derate
+     - 10% early and late on the macro
+     - none beyond the 5% on cells
+     - The 10% stands for the typical-only sky130 view. The SG13G2 macro has
+       a slow view.
+
+Reference results
+-----------------
+
+``make reference_synth`` builds the reference netlist and ``make reference``
+runs the comparison. The sky130 side is the synthesized netlist until the
+routed one takes its place. The testbench loads every map word that a
+crossing can read through the ring, then runs crossings at two per five
+cycles and at one every two cycles with ring reads and a threshold write
+beside them. Both netlists start from unknown memory contents.
+
+The sky130 cells run as unit-delay functional models. The SG13G2 cell models
+have no delays, so their flip-flops are given 1 ns from clock to output by
+an SDF file, to keep the gated and free clock branches from racing.
+
+============================================== ==========================
+Figure                                         Result
+============================================== ==========================
+SG13G2 cells (SRAMs included)                  44,035
+SG13G2 registers                               10,214
+SG13G2 area                                    2.62 mm²
+Setup slack at 9.98 ns, slow corner (estimate) +1.82 ns
+Map and register writes through the ring       2,521
+Crossings                                      1,350
+Core cycles and ring cycles compared           155,163 and 38,712
+Mismatches                                     0
+Altered netlist, two pT bits exchanged         98 mismatches, run fails
+============================================== ==========================
+
+The slack is the synthesis estimate of wires, clock tree and port buffers,
+because the reference is never placed. Its latest path runs from the output
+threshold register to the confirmation address. ``make reference_bad``
+exchanges bits 11 and 12 of ``cand_first`` in a copy of the reference netlist
+and passes only when the comparison fails on it. Only ``PIVOT_PASSES`` = 1
+was compared, and only functional models were run.
