@@ -12,3 +12,14 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include tools/reference.mk
+include checks.mk
+
+# continuous integration
+SIGNOFF_CONFIG := signoff/sector_logic.toml
+
+.PHONY: ci-function ci-early
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/ci/function
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/placed.def --out $(BUILD)/ci/early

@@ -1,0 +1,134 @@
+CHECKS := $(BUILD)/checks
+CELL_MODELS := tests/reference/sky130.f
+CHECK_ENV := VIEWS=$(VIEWS)
+LAYOUT_DEF := $(firstword $(wildcard $(LAYOUT)/final.def) $(LAYOUT)/placed.def)
+
+.PHONY: checks check-xprop check-xprop-bad check-scan check-scan-bad check-skew check-skew-bad \
+  check-idle check-idle-bad
+
+checks: check-xprop check-scan check-skew check-idle
+
+# four-state simulation from reset
+XPROP_NETLIST ?= $(SYNTH_DIR)/sector_logic.v
+XPROP_DIR ?= $(CHECKS)/xprop
+
+check-xprop: $(XPROP_NETLIST) scripts/xprop_tb.sv $(CELL_MODELS)
+	@mkdir -p $(XPROP_DIR)
+	@echo "netlist $(XPROP_NETLIST)"
+	$(call simulate,xprop_tb,-f $(CELL_MODELS) $(XPROP_NETLIST) scripts/xprop_tb.sv) > $(XPROP_DIR)/xprop.log 2>&1; \
+	  status=$$?; grep -h '^FIGURE\|^xprop:\| ns, core cycle ' $(XPROP_DIR)/xprop.log; \
+	  test $$status -eq 0 && grep -q '^xprop: PASS' $(XPROP_DIR)/xprop.log
+
+# the check must fail on a netlist whose cand_first[0] register is never reset
+$(CHECKS)/xprop_bad/sector_logic.v: $(SYNTH_DIR)/sector_logic.v tests/cases/xprop_reset_tie.tcl $(SRAM_VIEWS)
+	@mkdir -p $(@D)
+	$(CHECK_ENV) NETLIST=$< BAD_NETLIST=$@ $(OPENROAD) -exit tests/cases/xprop_reset_tie.tcl > $(@D)/tie.log 2>&1 \
+	  || { tail -20 $(@D)/tie.log; exit 1; }
+
+check-xprop-bad: $(CHECKS)/xprop_bad/sector_logic.v
+	! $(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$< XPROP_DIR=$(CHECKS)/xprop_bad
+	grep -q '^FIGURE xprop_unknown_cycles [1-9]' $(CHECKS)/xprop_bad/xprop.log
+	@echo "check-xprop failed on the netlist with an unreset output register, as it must"
+
+# scan chains, traced in the layout and shifted in the simulator
+SCAN_DEF ?= $(LAYOUT_DEF)
+SCAN_DIR ?= $(CHECKS)/scan
+
+check-scan: scripts/scan_chains.tcl scripts/scan_shift_tb.sv $(CELL_MODELS) $(SRAM_VIEWS)
+	@mkdir -p $(SCAN_DIR)
+	@test -f $(SCAN_DEF) || { echo "no layout $(SCAN_DEF)"; exit 1; }
+	@echo "layout $(SCAN_DEF)"
+	$(CHECK_ENV) DESIGN=$(SCAN_DEF) PLUSARGS=$(SCAN_DIR)/chains.f NETLIST=$(SCAN_DIR)/netlist.v \
+	  $(OPENROAD) -exit scripts/scan_chains.tcl > $(SCAN_DIR)/chains.log 2>&1; \
+	  status=$$?; grep -h '^chain\|^error\|^reset\|^FIGURE\|^scan' $(SCAN_DIR)/chains.log; \
+	  test $$status -eq 0 && grep -q '^scan chains: PASS' $(SCAN_DIR)/chains.log
+	$(call simulate,scan_shift_tb,-f $(CELL_MODELS) $(SCAN_DIR)/netlist.v scripts/scan_shift_tb.sv -f $(SCAN_DIR)/chains.f) \
+	  > $(SCAN_DIR)/shift.log 2>&1; \
+	  status=$$?; grep -h '^FIGURE\|^scan shift\|^scan_out\|^reset\|mismatches$$' $(SCAN_DIR)/shift.log | grep -v ' 0 mismatches'; \
+	  test $$status -eq 0 && grep -q '^scan shift: PASS' $(SCAN_DIR)/shift.log
+
+# the check must fail on a chain that skips one flop
+check-scan-bad: tests/cases/scan_skip.tcl $(SRAM_VIEWS)
+	@mkdir -p $(CHECKS)/scan_bad
+	$(CHECK_ENV) DEF=$(LAYOUT_DEF) BAD_DEF=$(CHECKS)/scan_bad/layout.def \
+	  $(OPENROAD) -exit tests/cases/scan_skip.tcl > $(CHECKS)/scan_bad/skip.log 2>&1 \
+	  || { tail -20 $(CHECKS)/scan_bad/skip.log; exit 1; }
+	grep '^scan_skip' $(CHECKS)/scan_bad/skip.log
+	! $(MAKE) --no-print-directory check-scan SCAN_DEF=$(CHECKS)/scan_bad/layout.def SCAN_DIR=$(CHECKS)/scan_bad
+	grep -q '^error: chain 5 forks' $(CHECKS)/scan_bad/chains.log
+	grep -q '^error: [0-9]* flops on no chain' $(CHECKS)/scan_bad/chains.log
+	@echo "check-scan failed on the chain that skips a flop, as it must"
+
+# core clock skew at each corner, one session each
+SKEW_DEF ?= $(LAYOUT_DEF)
+SKEW_DIR ?= $(CHECKS)/skew
+SKEW_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SKEW_SPEF_DIR ?= $(BUILD)/signoff/sector_logic/parasitics
+
+check-skew: scripts/clock_skew.tcl constraints/func.sdc $(SRAM_VIEWS)
+	@mkdir -p $(SKEW_DIR)
+	@test -f $(SKEW_DEF) || { echo "no layout $(SKEW_DEF)"; exit 1; }
+	@echo "layout $(SKEW_DEF)"
+	@failed=0; \
+	for corner in $(SKEW_CORNERS); do \
+	  $(CHECK_ENV) DEF=$(SKEW_DEF) CORNER=$$corner SPEF_DIR=$(SKEW_SPEF_DIR) \
+	    $(OPENROAD) -exit scripts/clock_skew.tcl > $(SKEW_DIR)/$$corner.log 2>&1; \
+	  status=$$?; grep -h '^corner\|^sinks\|^clock\|^earliest\|^latest\|^FIGURE' $(SKEW_DIR)/$$corner.log; \
+	  test $$status -eq 0 && grep -q '^clock skew: PASS' $(SKEW_DIR)/$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+# the check must fail on a layout whose clock tree is taken out
+check-skew-bad: tests/cases/skew_no_tree.tcl $(SRAM_VIEWS)
+	@mkdir -p $(CHECKS)/skew_bad
+	$(CHECK_ENV) DEF=$(LAYOUT_DEF) BAD_DEF=$(CHECKS)/skew_bad/layout.def \
+	  $(OPENROAD) -exit tests/cases/skew_no_tree.tcl > $(CHECKS)/skew_bad/strip.log 2>&1 \
+	  || { tail -20 $(CHECKS)/skew_bad/strip.log; exit 1; }
+	grep '^skew_no_tree' $(CHECKS)/skew_bad/strip.log
+	! $(MAKE) --no-print-directory check-skew SKEW_DEF=$(CHECKS)/skew_bad/layout.def SKEW_DIR=$(CHECKS)/skew_bad SKEW_CORNERS=tt_025C_1v80
+	grep -q 'core_clk has no buffer tree' $(CHECKS)/skew_bad/tt_025C_1v80.log
+	@echo "check-skew failed on the layout without a clock tree, as it must"
+
+# idle over load standard-cell power, from the workload run on a netlist or a layout
+IDLE_DESIGN ?= $(SYNTH_DIR)/sector_logic.v
+IDLE_DIR ?= $(CHECKS)/idle
+IDLE_SPEF ?=
+IDLE_BENCH := rtl/sl_pkg.sv model/sl_model_pkg.sv tb/sl_bench_pkg.sv tb/sector_logic_tb.sv
+IDLE_NETLIST = $(if $(filter %.def,$(IDLE_DESIGN)),$(IDLE_DIR)/netlist.v,$(IDLE_DESIGN))
+IDLE_SIM = $(call simulate,power_window,-f $(CELL_MODELS) $(IDLE_NETLIST) $(IDLE_BENCH) scripts/power_window.sv \
+  +test=workload +window_start_ns=$$(cat $(IDLE_DIR)/$(1)_start) +window_end_ns=$$(cat $(IDLE_DIR)/$(1)_end) \
+  +window_vcd=$(IDLE_DIR)/$(1).vcd)
+
+check-idle: $(filter-out %.def,$(IDLE_DESIGN)) $(IDLE_BENCH) scripts/power_window.sv scripts/idle_power.tcl \
+    $(CELL_MODELS) $(SRAM_VIEWS)
+	@mkdir -p $(IDLE_DIR)
+	@test -f $(IDLE_DESIGN) || { echo "no design $(IDLE_DESIGN)"; exit 1; }
+	@echo "design $(IDLE_DESIGN)"
+	$(if $(filter %.def,$(IDLE_DESIGN)),$(CHECK_ENV) DEF=$(IDLE_DESIGN) NETLIST=$(IDLE_NETLIST) \
+	  $(OPENROAD) -exit scripts/write_netlist.tcl > $(IDLE_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(IDLE_DIR)/netlist.log; exit 1; })
+	$(call simulate,sector_logic_tb,-f $(CELL_MODELS) $(IDLE_NETLIST) $(IDLE_BENCH) +test=workload) \
+	  > $(IDLE_DIR)/workload.log 2>&1 || { grep -h '^BENCH' $(IDLE_DIR)/workload.log; exit 1; }
+	grep -q '^BENCH PASS' $(IDLE_DIR)/workload.log
+	@for figure in load_start load_end idle_start idle_end; do \
+	  awk -v name=$${figure}_ns '$$1 == "FIGURE" && $$2 == name { print $$3; found = 1 } END { exit !found }' \
+	    $(IDLE_DIR)/workload.log > $(IDLE_DIR)/$$figure || { echo "no FIGURE $${figure}_ns in the workload run"; exit 1; }; \
+	  echo "$${figure}_ns $$(cat $(IDLE_DIR)/$$figure)"; \
+	done
+	$(call IDLE_SIM,load) > $(IDLE_DIR)/load.log 2>&1
+	$(call IDLE_SIM,idle) > $(IDLE_DIR)/idle.log 2>&1
+	$(CHECK_ENV) DESIGN=$(IDLE_DESIGN) SPEF=$(IDLE_SPEF) LOAD_VCD=$(IDLE_DIR)/load.vcd IDLE_VCD=$(IDLE_DIR)/idle.vcd \
+	  $(OPENROAD) -exit scripts/idle_power.tcl > $(IDLE_DIR)/power.log 2>&1; \
+	  status=$$?; grep -h '^design\|window:\|^error\|^FIGURE\|^idle power' $(IDLE_DIR)/power.log; \
+	  test $$status -eq 0 && grep -q '^idle power: PASS' $(IDLE_DIR)/power.log
+
+# the check must fail on a netlist whose root and edge 2 bank clock gates are held open
+$(CHECKS)/idle_bad/sector_logic.v: $(SYNTH_DIR)/sector_logic.v tests/cases/idle_gate_open.tcl $(SRAM_VIEWS)
+	@mkdir -p $(@D)
+	$(CHECK_ENV) NETLIST=$< BAD_NETLIST=$@ $(OPENROAD) -exit tests/cases/idle_gate_open.tcl > $(@D)/open.log 2>&1 \
+	  || { tail -20 $(@D)/open.log; exit 1; }
+
+check-idle-bad: $(CHECKS)/idle_bad/sector_logic.v
+	! $(MAKE) --no-print-directory check-idle IDLE_DESIGN=$< IDLE_DIR=$(CHECKS)/idle_bad
+	grep -q '^idle power: FAIL, ' $(CHECKS)/idle_bad/power.log
+	@echo "check-idle failed on the netlist with clock gates held open, as it must"
