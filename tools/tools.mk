@@ -3,6 +3,10 @@ PNR := laypnr
 SIM := poppy sim
 EQCHECK := eqcheck
 
+# one simulation run: $(call simulate,TOP,FILES AND PLUSARGS)
+SIM_THREADS ?= 4
+simulate = $(SIM) --threads $(SIM_THREADS) --top $(1) $(2)
+
 SYNTH_DIR := $(BUILD)/synth
 
 .PHONY: synth
