@@ -29,7 +29,7 @@
   ],
   "bench": {
     "top": "sector_logic_tb",
-    "files": ["model/sl_model_pkg.sv", "tb/*.sv"],
+    "files": ["model/sl_model_pkg.sv", "tb/sl_bench_pkg.sv", "tb/sector_logic_tb.sv"],
     "inc": [],
     "data": [],
     "plusargs": ["+test=workload"]
