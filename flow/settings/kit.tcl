@@ -1,0 +1,18 @@
+set cell_kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set views $::env(VIEWS)
+
+set tech_lef $cell_kit/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $cell_kit/lef/sky130_fd_sc_hd.lef
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef $views/$sram_master.lef
+
+# setup is judged at the slow corner; the sram has a typical view only
+set slow_libs [list \
+  $cell_kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $views/${sram_master}_TT_1p8V_25C.lib]
+
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
