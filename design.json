@@ -20,28 +20,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 9.98, "target_ns": 9.98},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 9.98,
+      "target_ns": 9.98
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sector_logic_tb",
-    "files": ["model/sl_model_pkg.sv", "tb/sl_bench_pkg.sv", "tb/sector_logic_tb.sv"],
+    "files": [
+      "model/sl_model_pkg.sv",
+      "tb/sl_bench_pkg.sv",
+      "tb/sector_logic_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=ring +seed=2",
+      "+test=map_writes +seed=3",
+      "+test=overrun +seed=4",
+      "+test=resets +seed=5",
+      "+test=reset_transfer +seed=6",
+      "+test=review +seed=7"
+    ],
+    "seconds": 40
   },
   "spec": "doc/specification.rst",
   "model": "model/sl_model_pkg.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
   "flow": {
     "config": "flow/flow.mk",
-    "sdc": ["constraints/func.sdc"]
+    "sdc": [
+      "constraints/func.sdc"
+    ]
   },
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
