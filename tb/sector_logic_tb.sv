@@ -1,0 +1,1367 @@
+module sector_logic_tb;
+
+  import sl_pkg::*;
+  import sl_bench_pkg::*;
+
+  typedef sl_model_pkg::crossing_t crossing_t;
+
+  typedef enum int {
+    IN_RESET,
+    SETTLING,
+    RUNNING
+  } domain_state_t;
+
+  localparam int LATENCY = 15;
+  localparam int MAX_ERRORS = 10;
+
+  // ports
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         hit_strobe = 1'b0;
+  logic [191:0] hit_wire_l0 = '0;
+  logic [191:0] hit_wire_l1 = '0;
+  logic [191:0] hit_wire_l2 = '0;
+  logic [191:0] hit_wire_pivot = '0;
+  logic [95:0]  hit_strip_l0 = '0;
+  logic [95:0]  hit_strip_l1 = '0;
+  logic [95:0]  hit_strip_pivot = '0;
+  logic [23:0]  inner_map = '0;
+  logic [7:0]   inner_tile = '0;
+  logic         cand_strobe;
+  logic [23:0]  cand_first;
+  logic [23:0]  cand_second;
+  logic         ring_clk = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         ring_in_frame = 1'b0;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_out_frame;
+  logic [7:0]   ring_out_data;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  sector_logic dut (.*);
+
+  // run settings
+  string   test_name = "workload";
+  int      seed = 1;
+  real     period_ns = 9.98;
+  realtime core_half = 4.99ns;
+  realtime ring_phase = 13.0ns;
+
+  bench_random random;
+  sl_model_pkg::sl_model model;
+  int errors = 0;
+
+  // core side
+  int unsigned    core_cycle = 0;
+  domain_state_t  core_state = IN_RESET;
+  int unsigned    settle_cycle = 0;
+  bit             judging = 1'b0;
+  bit             have_accepted = 1'b0;
+  int unsigned    accepted_cycle = 0;
+  logic [1:0]     crossing_number = '0;
+  expected_result expected [$];
+  int unsigned    last_output_cycle = 0;
+  logic [23:0]    last_first = '0;
+  logic [23:0]    last_second = '0;
+  bit             recording = 1'b0;
+  int unsigned    recorded_cycles [$];
+  int             accepted_total = 0;
+  int             dropped_total = 0;
+
+  // ring side
+  int unsigned   ring_cycle = 0;
+  domain_state_t ring_state = IN_RESET;
+  int unsigned   ring_settle_cycle = 0;
+  logic [31:0]   read_data_expected = '0;
+  bit            read_data_known = 1'b0;
+  int            ring_gap = 2;
+
+  // a write whose order against crossings in flight is free
+  bit          pending = 1'b0;
+  logic [15:0] pending_address = '0;
+  logic [31:0] pending_old = '0;
+  logic [31:0] pending_new = '0;
+
+  // rows whose map words are loaded
+  int           active_rows [$];
+  logic [191:0] active_pivots = '0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %0.1f ns, core cycle %0d: %s", $realtime / 1ns, core_cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // clocks
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  task automatic run_clocks();
+    fork
+      forever #(core_half) core_clk = ~core_clk;
+      begin
+        #(ring_phase);
+        forever #(20ns) ring_clk = ~ring_clk;
+      end
+    join_none
+  endtask
+
+  // the ring phase must not be a multiple of the core period
+  function automatic realtime choose_ring_phase();
+    real phase = real'(random.range(100, 3900)) / 100.0;
+    real remainder = phase - period_ns * $floor(phase / period_ns);
+    if (remainder < 0.3 || period_ns - remainder < 0.3)
+      phase = phase + 1.37;
+    return phase * 1ns;
+  endfunction
+
+  function automatic void update_states();
+    if (core_state == SETTLING && core_cycle >= settle_cycle)
+      core_state = RUNNING;
+    if (ring_state == SETTLING && ring_cycle >= ring_settle_cycle)
+      ring_state = RUNNING;
+  endfunction
+
+  // candidate outputs
+  function automatic void check_outputs();
+    expected_result entry;
+
+    while (expected.size() > 0 && expected[0].output_cycle < core_cycle) begin
+      if (!expected[0].optional)
+        fail($sformatf("no result for the crossing of cycle %0d", expected[0].strobe_cycle));
+      void'(expected.pop_front());
+    end
+    if (expected.size() > 0 && expected[0].output_cycle == core_cycle)
+      entry = expected.pop_front();
+
+    if (cand_strobe === 1'b1) begin
+      last_output_cycle = core_cycle;
+      last_first = cand_first;
+      last_second = cand_second;
+      if (recording)
+        recorded_cycles.push_back(core_cycle);
+      if (entry == null)
+        fail("cand_strobe high without an accepted strobe 15 cycles before");
+      else if (!entry.allows(cand_first, cand_second)) begin
+        fail($sformatf("crossing of cycle %0d: got first %s second %s", entry.strobe_cycle,
+                       describe_word(cand_first), describe_word(cand_second)));
+        foreach (entry.first[i])
+          $display("  expected first %s second %s", describe_word(entry.first[i]), describe_word(entry.second[i]));
+      end
+    end else begin
+      if (cand_strobe !== 1'b0)
+        fail("cand_strobe unknown");
+      if (entry != null && !entry.optional)
+        fail($sformatf("no cand_strobe 15 cycles after the accepted strobe of cycle %0d", entry.strobe_cycle));
+      if (cand_first !== 24'd0 || cand_second !== 24'd0)
+        fail($sformatf("candidate words %06h %06h while cand_strobe is low", cand_first, cand_second));
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    update_states();
+    if (judging)
+      check_outputs();
+  end
+
+  // ring outputs follow the inputs by one cycle, and are cleared at once by the ring reset
+  logic ring_frame_taken = 1'b0;
+
+  always @(posedge ring_clk)
+    ring_frame_taken <= ring_in_frame;
+
+  always @(negedge ring_clk) begin
+    update_states();
+    if (ring_rst_n === 1'b0) begin
+      if (ring_out_frame !== 1'b0 || ring_out_data !== 8'd0)
+        fail("ring outputs not low during the ring reset");
+    end else if (ring_state == RUNNING && ring_out_frame !== ring_frame_taken)
+      fail("ring_out_frame does not follow ring_in_frame one cycle later");
+  end
+
+  // crossings
+  function automatic void evaluate(expected_result entry);
+    logic [23:0] first;
+    logic [23:0] second;
+    bit error;
+
+    model.evaluate(entry.crossing, entry.number, first, second);
+    entry.add(first, second);
+    if (pending) begin
+      model.write_register(pending_address, pending_old, error);
+      model.evaluate(entry.crossing, entry.number, first, second);
+      entry.add(first, second);
+      model.write_register(pending_address, pending_new, error);
+    end
+  endfunction
+
+  function automatic void present(crossing_t crossing);
+    expected_result entry;
+
+    if (core_state != RUNNING)
+      return;
+
+    if (have_accepted && accepted_cycle == core_cycle - 1) begin
+      model.count_overrun();
+      dropped_total++;
+      return;
+    end
+
+    have_accepted = 1'b1;
+    accepted_cycle = core_cycle;
+    model.count_crossing();
+    accepted_total++;
+
+    entry = new();
+    entry.strobe_cycle = core_cycle;
+    entry.output_cycle = core_cycle + LATENCY;
+    entry.crossing = crossing;
+    entry.number = crossing_number;
+    crossing_number = crossing_number + 2'd1;
+    evaluate(entry);
+    expected.push_back(entry);
+  endfunction
+
+  task automatic drive_hits(crossing_t crossing);
+    hit_wire_l0 <= crossing.wire_l0;
+    hit_wire_l1 <= crossing.wire_l1;
+    hit_wire_l2 <= crossing.wire_l2;
+    hit_wire_pivot <= crossing.wire_pivot;
+    hit_strip_l0 <= crossing.strip_l0;
+    hit_strip_l1 <= crossing.strip_l1;
+    hit_strip_pivot <= crossing.strip_pivot;
+    inner_map <= crossing.inner_map;
+    inner_tile <= crossing.inner_tile;
+  endtask
+
+  function automatic crossing_t junk_crossing();
+    crossing_t crossing;
+    for (int i = 0; i < $bits(crossing_t); i += 32)
+      crossing[i +: 32] = random.word();
+    return crossing;
+  endfunction
+
+  // one core cycle: a strobe is never driven while the core leaves reset
+  task automatic core_step(input bit strobe, input crossing_t crossing, input bit scramble);
+    @(negedge core_clk);
+    update_states();
+    if (core_state == SETTLING)
+      strobe = 1'b0;
+    hit_strobe <= strobe;
+    if (strobe) begin
+      drive_hits(crossing);
+      present(crossing);
+    end else if (scramble)
+      drive_hits(junk_crossing());
+  endtask
+
+  task automatic core_idle(int cycles);
+    repeat (cycles)
+      core_step(1'b0, '0, 1'b0);
+  endtask
+
+  // hit maps
+  function automatic int track_offset(int window);
+    if (random.chance(5))
+      return random.chance(50) ? window + 1 : -window - 1;
+    if (random.chance(50))
+      return random.range(-2, 2);
+    return random.range(-window, window);
+  endfunction
+
+  function automatic void add_track(inout crossing_t crossing);
+    int row;
+    int pivot;
+    int column;
+    int strip_pivot;
+    int channel;
+
+    if (active_rows.size() == 0)
+      return;
+
+    row = active_rows[random.range(0, active_rows.size() - 1)];
+    pivot = row_first_channel(row) + random.range(0, row_channels(row) - 1);
+    crossing.wire_pivot[pivot] = 1'b1;
+    for (int layer = 0; layer < 3; layer++) begin
+      if (!random.chance(85))
+        continue;
+      channel = pivot + track_offset(WIRE_WINDOW);
+      if (channel < 0 || channel >= WIRE_CHANNELS)
+        continue;
+      case (layer)
+        0: crossing.wire_l0[channel] = 1'b1;
+        1: crossing.wire_l1[channel] = 1'b1;
+        default: crossing.wire_l2[channel] = 1'b1;
+      endcase
+    end
+
+    column = random.range(0, PHI_COLUMNS - 1);
+    strip_pivot = STRIPS_PER_COLUMN * column + random.range(0, STRIPS_PER_COLUMN - 1);
+    crossing.strip_pivot[strip_pivot] = 1'b1;
+    for (int layer = 0; layer < 2; layer++) begin
+      if (!random.chance(80))
+        continue;
+      channel = strip_pivot + track_offset(STRIP_WINDOW);
+      if (channel < 0 || channel >= STRIP_CHANNELS)
+        continue;
+      if (layer == 0)
+        crossing.strip_l0[channel] = 1'b1;
+      else
+        crossing.strip_l1[channel] = 1'b1;
+    end
+  endfunction
+
+  // Wire pivot hits stay in the loaded rows or on masked channels, so that no
+  // crossing reads a map word that the run has not loaded.
+  function automatic crossing_t make_crossing(int tracks, int noise);
+    crossing_t crossing = '0;
+    logic [191:0] allowed = active_pivots | model.channel_mask[MASK_WIRE_PIVOT +: WIRE_CHANNELS];
+
+    for (int n = 0; n < WIRE_CHANNELS; n++) begin
+      crossing.wire_l0[n] = random.per_mille(noise);
+      crossing.wire_l1[n] = random.per_mille(noise);
+      crossing.wire_l2[n] = random.per_mille(noise);
+      crossing.wire_pivot[n] = allowed[n] && random.per_mille(noise);
+    end
+    for (int n = 0; n < STRIP_CHANNELS; n++) begin
+      crossing.strip_l0[n] = random.per_mille(noise);
+      crossing.strip_l1[n] = random.per_mille(noise);
+      crossing.strip_pivot[n] = random.per_mille(noise);
+    end
+
+    for (int i = 0; i < tracks; i++)
+      add_track(crossing);
+
+    crossing.inner_map = 24'(random.word() & random.word() & random.word());
+    crossing.inner_tile = 8'(random.word() & random.word());
+    return crossing;
+  endfunction
+
+  // random strobe spacing from minimum_gap to maximum_gap cycles
+  task automatic traffic(int cycles, int minimum_gap, int maximum_gap, int tracks, int noise, bit scramble);
+    int wait_cycles = 0;
+
+    repeat (cycles) begin
+      if (wait_cycles == 0) begin
+        core_step(1'b1, make_crossing(random.range(0, tracks), noise), 1'b0);
+        wait_cycles = random.range(minimum_gap, maximum_gap) - 1;
+      end else begin
+        core_step(1'b0, '0, scramble && random.chance(50));
+        wait_cycles--;
+      end
+    end
+  endtask
+
+  // ring frames
+  task automatic ring_idle(int cycles);
+    repeat (cycles)
+      @(negedge ring_clk);
+  endtask
+
+  // one byte per ring cycle, then one low cycle; the echo is the output one cycle later
+  task automatic ring_send(input logic [7:0] bytes [$], output logic [7:0] echo [$]);
+    echo.delete();
+    for (int i = 0; i <= bytes.size(); i++) begin
+      @(negedge ring_clk);
+      if (i > 0)
+        echo.push_back(ring_out_data);
+      if (i < bytes.size()) begin
+        ring_in_frame <= 1'b1;
+        ring_in_data <= bytes[i];
+      end else begin
+        ring_in_frame <= 1'b0;
+        ring_in_data <= 8'(random.word());
+      end
+    end
+  endtask
+
+  function automatic void frame_bytes(output logic [7:0] bytes [$], input logic [7:0] hop, input logic [3:0] command,
+                                      input logic [15:0] address, input logic [31:0] data);
+    bytes = '{hop, {4'h0, command}, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0]};
+  endfunction
+
+  task automatic ring_command(input logic [7:0] hop, input logic [3:0] command, input logic [15:0] address,
+                              input logic [31:0] data, output logic [3:0] status, output logic [31:0] returned);
+    logic [7:0] bytes [$];
+    logic [7:0] echo [$];
+    logic [7:0] hop_out;
+
+    frame_bytes(bytes, hop, command, address, data);
+    ring_send(bytes, echo);
+    status = echo[1][7:4];
+    returned = {echo[4], echo[5], echo[6], echo[7]};
+
+    hop_out = (hop == 8'd0) ? 8'd255 : hop - 8'd1;
+    if (echo[0] !== hop_out)
+      fail($sformatf("hop count %0d leaves as %0d, expected %0d", hop, echo[0], hop_out));
+    if (echo[1][3:0] !== command || echo[2] !== address[15:8] || echo[3] !== address[7:0])
+      fail($sformatf("command or address bytes changed on the ring: %h %h %h", echo[1], echo[2], echo[3]));
+    if (hop != 8'd0 && status !== 4'h0)
+      fail($sformatf("a frame with hop count %0d got status %h", hop, status));
+    if ((hop != 8'd0 || command != COMMAND_FETCH) && returned !== data)
+      fail($sformatf("data bytes changed on the ring: %08h, sent %08h", returned, data));
+  endtask
+
+  task automatic fetch(output logic [3:0] outcome, output logic [31:0] data);
+    ring_command(8'd0, COMMAND_FETCH, 16'(random.word()), random.word(), outcome, data);
+    if (!(outcome inside {STATUS_NONE, STATUS_BUSY, STATUS_DONE, STATUS_ERROR, STATUS_ABORTED}))
+      fail($sformatf("fetch gives status %h", outcome));
+    if (outcome != STATUS_BUSY && read_data_known && data !== read_data_expected)
+      fail($sformatf("fetch gives read data %08h, expected %08h", data, read_data_expected));
+  endtask
+
+  task automatic fetch_settled(output logic [3:0] outcome, output logic [31:0] data);
+    for (int i = 0; i < 30; i++) begin
+      fetch(outcome, data);
+      if (outcome != STATUS_BUSY)
+        return;
+    end
+    fail("the outcome stays busy");
+  endtask
+
+  task automatic expect_outcome(input logic [3:0] outcome_wanted, input string what);
+    logic [3:0] outcome;
+    logic [31:0] data;
+    fetch_settled(outcome, data);
+    if (outcome !== outcome_wanted)
+      fail($sformatf("%s: fetch gives status %h, expected %h", what, outcome, outcome_wanted));
+  endtask
+
+  // A refusal is legal while the previous handshake returns to zero, so a
+  // request is sent again until taken unless strict is set.
+  task automatic request(input logic [3:0] command, input logic [15:0] address, input logic [31:0] data,
+                         input bit strict);
+    logic [3:0] status;
+    logic [31:0] returned;
+
+    for (int i = 0; i < 40; i++) begin
+      ring_command(8'd0, command, address, data, status, returned);
+      if (status == STATUS_ACCEPTED)
+        return;
+      if (status != STATUS_REFUSED)
+        fail($sformatf("request %0d at %04h got status %h", command, address, status));
+      else if (strict)
+        fail($sformatf("request %0d at %04h refused with no access in progress", command, address));
+      if (i == 0 && ring_gap < 12)
+        ring_gap++;
+    end
+    fail($sformatf("request %0d at %04h never accepted", command, address));
+  endtask
+
+  // the model takes the write when its frame ends
+  function automatic bit issue_write(logic [15:0] address, logic [31:0] data, bit track);
+    logic [31:0] old;
+    logic [23:0] first;
+    logic [23:0] second;
+    bit read_error;
+    bit error;
+
+    model.read_register(address, old, read_error);
+    model.write_register(address, data, error);
+    if (track && !error && address != ADDRESS_STATUS) begin
+      pending = 1'b1;
+      pending_address = address;
+      pending_old = old;
+      pending_new = data;
+      foreach (expected[i])
+        if (expected[i].strobe_cycle + 12 >= core_cycle) begin
+          model.evaluate(expected[i].crossing, expected[i].number, first, second);
+          expected[i].add(first, second);
+        end
+    end
+    return error;
+  endfunction
+
+  task automatic ring_write(input logic [15:0] address, input logic [31:0] data, input bit strict = 1'b0);
+    bit error;
+    request(COMMAND_WRITE, address, data, strict);
+    error = issue_write(address, data, 1'b1);
+    expect_outcome(error ? STATUS_ERROR : STATUS_DONE, $sformatf("write to %04h", address));
+    pending = 1'b0;
+  endtask
+
+  // loading with the strobe stopped: no fetch after each write
+  task automatic ring_write_fast(input logic [15:0] address, input logic [31:0] data);
+    request(COMMAND_WRITE, address, data, 1'b0);
+    void'(issue_write(address, data, 1'b0));
+    ring_idle(ring_gap);
+  endtask
+
+  task automatic ring_read(input logic [15:0] address, output logic [31:0] data, input bit strict = 1'b0);
+    logic [31:0] wanted;
+    logic [3:0] outcome;
+    bit error;
+
+    request(COMMAND_READ, address, 32'(random.word()), strict);
+    model.read_register(address, wanted, error);
+    read_data_known = !error;
+    read_data_expected = wanted;
+    fetch_settled(outcome, data);
+    if (outcome !== (error ? STATUS_ERROR : STATUS_DONE))
+      fail($sformatf("read of %04h: fetch gives status %h", address, outcome));
+  endtask
+
+  task automatic check_read(input logic [15:0] address, input bit strict = 1'b0);
+    logic [31:0] data;
+    ring_read(address, data, strict);
+  endtask
+
+  // reads that the model can't predict, after a cut access
+  task automatic ring_read_raw(input logic [15:0] address, output logic [31:0] data);
+    logic [3:0] outcome;
+    request(COMMAND_READ, address, 32'(random.word()), 1'b0);
+    read_data_known = 1'b0;
+    fetch_settled(outcome, data);
+    if (outcome !== STATUS_DONE)
+      fail($sformatf("read of %04h: fetch gives status %h", address, outcome));
+    read_data_known = 1'b1;
+    read_data_expected = data;
+  endtask
+
+  // resets
+  function automatic void core_reset_asserted();
+    expected_result kept [$];
+
+    foreach (expected[i])
+      if (expected[i].output_cycle <= core_cycle + 4) begin
+        if (expected[i].output_cycle >= core_cycle + 1)
+          expected[i].optional = 1'b1;
+        kept.push_back(expected[i]);
+      end
+    expected = kept;
+
+    model.core_reset();
+    crossing_number = '0;
+    have_accepted = 1'b0;
+    pending = 1'b0;
+    core_state = IN_RESET;
+  endfunction
+
+  function automatic void core_reset_released();
+    core_state = SETTLING;
+    settle_cycle = core_cycle + 6;
+  endfunction
+
+  function automatic void ring_reset_released(int cycles);
+    ring_state = SETTLING;
+    ring_settle_cycle = ring_cycle + cycles;
+  endfunction
+
+  task automatic assert_ring_reset();
+    ring_rst_n = 1'b0;
+    ring_state = IN_RESET;
+    fork
+      begin
+        #(10ns);
+        if (ring_out_frame !== 1'b0 || ring_out_data !== 8'd0)
+          fail("ring outputs not cleared at once by the ring reset");
+      end
+    join_none
+  endtask
+
+  // reset pulses start a few ns after a ring_clk falling edge, which is never a core_clk edge
+  task automatic core_reset_pulse(int cycles);
+    realtime skew = real'(random.range(100, 800)) / 100.0 * 1ns;
+    @(negedge ring_clk);
+    #(skew);
+    core_rst_n = 1'b0;
+    core_reset_asserted();
+    ring_idle(cycles);
+    #(skew);
+    core_rst_n = 1'b1;
+    core_reset_released();
+  endtask
+
+  task automatic ring_reset_pulse(int cycles);
+    realtime skew = real'(random.range(100, 800)) / 100.0 * 1ns;
+    @(negedge ring_clk);
+    #(skew);
+    assert_ring_reset();
+    ring_idle(cycles);
+    #(skew);
+    ring_rst_n = 1'b1;
+    ring_reset_released(3);
+  endtask
+
+  task automatic both_reset_pulse(int cycles);
+    realtime skew = real'(random.range(100, 800)) / 100.0 * 1ns;
+    @(negedge ring_clk);
+    #(skew);
+    core_rst_n = 1'b0;
+    core_reset_asserted();
+    assert_ring_reset();
+    ring_idle(cycles);
+    #(skew);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    core_reset_released();
+    ring_reset_released(3);
+  endtask
+
+  task automatic start_up();
+    ring_idle(10);
+    #(real'(random.range(100, 800)) / 100.0 * 1ns);
+    ring_rst_n = 1'b1;
+    ring_reset_released(3);
+    #(real'(random.range(100, 800)) / 100.0 * 1ns);
+    core_rst_n = 1'b1;
+    core_reset_released();
+    judging = 1'b1;
+    ring_idle(4);
+  endtask
+
+  // map contents
+  function automatic logic [31:0] window_word();
+    logic [31:0] word;
+    for (int column = 0; column < 8; column++)
+      word[4 * column +: 4] = random.chance(20) ? 4'd0 : 4'(random.range(1, 15));
+    return word;
+  endfunction
+
+  function automatic logic [31:0] confirm_word();
+    return {8'(random.word() & random.word()), 24'(random.word() & random.word() & random.word())};
+  endfunction
+
+  function automatic int region_of(int row, int column);
+    return 4 * (row / HALF_ROWS) + column;
+  endfunction
+
+  function automatic int slot_of(int row);
+    return row - HALF_ROWS * (row / HALF_ROWS);
+  endfunction
+
+  function automatic logic [15:0] window_address(int region, int slot, int dr);
+    return ADDRESS_WINDOW + 16'(512 * region + 16 * slot + dr + 7);
+  endfunction
+
+  function automatic logic [15:0] confirm_address(int copy, int region, int slot, int band);
+    return ADDRESS_CONFIRM + 16'(512 * copy + 64 * region + 2 * slot + band);
+  endfunction
+
+  function automatic void set_rows(int rows [$]);
+    active_rows = rows;
+    active_pivots = '0;
+    foreach (rows[i])
+      for (int p = row_first_channel(rows[i]); p < row_first_channel(rows[i]) + row_channels(rows[i]); p++)
+        active_pivots[p] = 1'b1;
+  endfunction
+
+  // a pair of adjacent rows in each half
+  function automatic void random_rows();
+    int low = random.range(0, HALF_ROWS - 2);
+    int high = random.range(HALF_ROWS, R_ROWS - 2);
+    set_rows('{low, low + 1, high, high + 1});
+  endfunction
+
+  task automatic load_maps();
+    foreach (active_rows[i])
+      for (int column = 0; column < PHI_COLUMNS; column++) begin
+        int region = region_of(active_rows[i], column);
+        int slot = slot_of(active_rows[i]);
+        for (int dr = -WIRE_WINDOW; dr <= WIRE_WINDOW; dr++)
+          ring_write_fast(window_address(region, slot, dr), window_word());
+        for (int band = 0; band < 2; band++)
+          ring_write_fast(confirm_address(random.range(0, 3), region, slot, band), confirm_word());
+      end
+    expect_outcome(STATUS_DONE, "map loading");
+  endtask
+
+  // Pivot channels outside the loaded rows can be masked, so that the wire
+  // pivot layer gets noise over its whole width.
+  bit idle_pivots_masked = 1'b0;
+  int active_mask_chance = 30;
+
+  function automatic logic [31:0] mask_word(int word);
+    logic [31:0] value = random.word() & random.word() & random.word() & random.word();
+    if (word >= MASK_WIRE_PIVOT / 32 && word < (MASK_WIRE_PIVOT + WIRE_CHANNELS) / 32) begin
+      logic [31:0] active = active_pivots[32 * (word - MASK_WIRE_PIVOT / 32) +: 32];
+      value = (random.chance(active_mask_chance) ? value & active : '0) | (idle_pivots_masked ? ~active : '0);
+    end
+    return value;
+  endfunction
+
+  task automatic configure(int output_threshold, int band_threshold, bit mask_idle_pivots, int random_words);
+    idle_pivots_masked = mask_idle_pivots;
+    ring_write(ADDRESS_CONTROL, {24'(random.word()), 4'(band_threshold), 4'(output_threshold)});
+    for (int word = MASK_WIRE_PIVOT / 32; word < (MASK_WIRE_PIVOT + WIRE_CHANNELS) / 32; word++)
+      ring_write(ADDRESS_MASK + 16'(word), mask_word(word));
+    repeat (random_words) begin
+      int word = random.range(0, 32);
+      if (word >= MASK_WIRE_PIVOT / 32 && word < (MASK_WIRE_PIVOT + WIRE_CHANNELS) / 32)
+        continue;
+      ring_write(ADDRESS_MASK + 16'(word), mask_word(word));
+    end
+  endtask
+
+  task automatic check_counters(string what);
+    logic [31:0] data;
+    check_read(ADDRESS_STATUS);
+    $display("%s: %0d crossings accepted, %0d dropped", what, accepted_total, dropped_total);
+  endtask
+
+  task automatic drain();
+    core_idle(LATENCY + 4);
+  endtask
+
+  // workload: the system's rate, back-to-back crossings, then the strobe stopped
+  task automatic run_workload();
+    int unsigned strobe_cycle;
+    int unsigned phase_start;
+    int unsigned phase_end;
+    int outputs;
+    int unsigned first_output;
+    int unsigned last_output;
+    real interval;
+
+    set_rows('{17, 18, 19, 20});
+    configure(OUTPUT_THRESHOLD_RESET, BAND_THRESHOLD_RESET, 1'b1, 4);
+    load_maps();
+
+    core_idle(LATENCY + 5);
+    core_step(1'b1, make_crossing(2, 15), 1'b0);
+    strobe_cycle = core_cycle;
+    core_idle(LATENCY + 5);
+    $display("FIGURE latency_cycles %0d", last_output_cycle - strobe_cycle);
+
+    $display("FIGURE load_start_ns %0.1f", $realtime / 1ns);
+    repeat (200) begin
+      core_step(1'b1, make_crossing(random.range(0, 3), 15), 1'b0);
+      core_step(1'b0, '0, 1'b0);
+      core_step(1'b1, make_crossing(random.range(0, 3), 15), 1'b0);
+      core_step(1'b0, '0, 1'b0);
+      core_step(1'b0, '0, 1'b0);
+    end
+    $display("FIGURE load_end_ns %0.1f", $realtime / 1ns);
+
+    phase_start = core_cycle + 1;
+    recording = 1'b1;
+    repeat (200) begin
+      core_step(1'b1, make_crossing(random.range(0, 3), 15), 1'b0);
+      core_step(1'b0, '0, 1'b0);
+    end
+    phase_end = core_cycle + 1;
+    drain();
+    recording = 1'b0;
+
+    outputs = 0;
+    foreach (recorded_cycles[i])
+      if (recorded_cycles[i] >= phase_start + LATENCY && recorded_cycles[i] < phase_end + LATENCY) begin
+        if (outputs == 0)
+          first_output = recorded_cycles[i];
+        last_output = recorded_cycles[i];
+        outputs++;
+      end
+    interval = (outputs > 1) ? real'(last_output - first_output) / real'(outputs - 1) : 0.0;
+    $display("FIGURE crossing_interval_cycles %0.3f", interval);
+    if (outputs != 200)
+      fail($sformatf("%0d results from 200 crossings two cycles apart", outputs));
+
+    core_idle(10);
+    $display("FIGURE idle_start_ns %0.1f", $realtime / 1ns);
+    core_idle(260);
+    $display("FIGURE idle_end_ns %0.1f", $realtime / 1ns);
+
+    check_counters("workload");
+  endtask
+
+  // ring: every register class, every status, and frames that must not execute
+  task automatic run_ring();
+    logic [3:0] status;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [15:0] address;
+    logic [7:0] bytes [$];
+    logic [7:0] echo [$];
+    logic [15:0] undecoded [$] = '{16'h0003, 16'h00FF, 16'h0121, 16'h0200, 16'h0FFF, 16'h2800, 16'h8000, 16'hFFFF};
+    logic [3:0] unknown [$] = '{4'h0, 4'h4, 4'h7, 4'hF};
+    logic [15:0] addresses [$];
+
+    // reset values
+    expect_outcome(STATUS_NONE, "first fetch after the ring reset");
+    check_read(ADDRESS_ID);
+    check_read(ADDRESS_CONTROL, 1'b1);
+    check_read(ADDRESS_STATUS);
+    for (int word = 0; word < 33; word++)
+      check_read(ADDRESS_MASK + 16'(word));
+
+    // control ignores its reserved bits, id is read-only
+    ring_write(ADDRESS_CONTROL, {24'hFFFFFF, 4'(random.range(1, 15)), 4'(random.range(1, 15))});
+    check_read(ADDRESS_CONTROL);
+    ring_write(ADDRESS_ID, random.word());
+    check_read(ADDRESS_ID);
+
+    // undecoded addresses
+    foreach (undecoded[i]) begin
+      ring_write(undecoded[i], random.word());
+      check_read(undecoded[i]);
+    end
+    check_read(ADDRESS_CONTROL);
+
+    // unknown commands are ignored and leave the outcome
+    foreach (unknown[i]) begin
+      ring_idle(12);
+      ring_command(8'd0, unknown[i], ADDRESS_CONTROL, random.word(), status, data);
+      if (status !== STATUS_UNKNOWN)
+        fail($sformatf("command %h got status %h", unknown[i], status));
+      expect_outcome(STATUS_DONE, "fetch after an unknown command");
+    end
+    check_read(ADDRESS_CONTROL);
+
+    // busy, and a write or a read request while an access is in progress
+    ring_idle(12);
+    address = ADDRESS_MASK + 16'(random.range(0, 32));
+    value = random.word();
+    request(COMMAND_WRITE, address, value, 1'b1);
+    void'(issue_write(address, value, 1'b0));
+    fetch(status, data);
+    if (status !== STATUS_BUSY)
+      fail($sformatf("fetch right after a write gives status %h, expected busy", status));
+    expect_outcome(STATUS_DONE, "write followed by a fetch");
+
+    for (int command = COMMAND_WRITE; command <= COMMAND_READ; command++) begin
+      ring_idle(12);
+      address = ADDRESS_MASK + 16'(random.range(0, 32));
+      value = random.word();
+      request(COMMAND_WRITE, address, value, 1'b1);
+      void'(issue_write(address, value, 1'b0));
+      ring_command(8'd0, 4'(command), ADDRESS_CONTROL, 32'h0000_00FF, status, data);
+      if (status !== STATUS_REFUSED)
+        fail($sformatf("command %0d during an access got status %h, expected refused", command, status));
+      expect_outcome(STATUS_DONE, "write with a refused request behind it");
+      check_read(address);
+      check_read(ADDRESS_CONTROL);
+    end
+
+    // every mask word
+    for (int word = 0; word < 33; word++)
+      ring_write(ADDRESS_MASK + 16'(word), random.word());
+    for (int word = 0; word < 33; word++)
+      check_read(ADDRESS_MASK + 16'(word));
+
+    // window maps, first, last and a random word of each
+    for (int map = 0; map < REGIONS; map++) begin
+      int words [$] = '{0, 511, random.range(1, 510)};
+      foreach (words[i]) begin
+        address = ADDRESS_WINDOW + 16'(512 * map + words[i]);
+        ring_write(address, random.word());
+        check_read(address);
+      end
+    end
+
+    // a confirmation write reaches every copy
+    repeat (3) begin
+      int word = random.range(0, 511);
+      ring_write(ADDRESS_CONFIRM + 16'(512 * random.range(0, 3) + word), random.word());
+      for (int copy = 0; copy < 4; copy++)
+        check_read(ADDRESS_CONFIRM + 16'(512 * copy + word));
+    end
+
+    // frames for later nodes pass with the hop count less one
+    check_read(ADDRESS_CONTROL);
+    foreach (unknown[i]) begin
+      logic [7:0] hop = (i == 0) ? 8'd255 : 8'(random.range(1, 254));
+      ring_command(hop, COMMAND_WRITE, ADDRESS_CONTROL, random.word(), status, data);
+      ring_command(hop, COMMAND_FETCH, ADDRESS_CONTROL, random.word(), status, data);
+    end
+    expect_outcome(STATUS_DONE, "fetch after frames for later nodes");
+    check_read(ADDRESS_CONTROL);
+
+    // frames cut short or run long are forwarded and never executed
+    for (int length = 1; length <= 12; length++) begin
+      if (length == 8)
+        continue;
+      ring_idle(12);
+      frame_bytes(bytes, 8'd0, COMMAND_WRITE, ADDRESS_CONTROL, {24'd0, 8'(random.range(0, 255))});
+      while (bytes.size() > length)
+        void'(bytes.pop_back());
+      while (bytes.size() < length)
+        bytes.push_back(8'(random.word()));
+      ring_send(bytes, echo);
+      for (int i = 2; i < length; i++)
+        if (echo[i] !== bytes[i])
+          fail($sformatf("byte %0d of a frame of %0d bytes changed on the ring", i, length));
+      ring_idle(12);
+      expect_outcome(STATUS_DONE, $sformatf("fetch after a frame of %0d bytes", length));
+      check_read(ADDRESS_CONTROL);
+    end
+
+    // back-to-back writes and reads
+    repeat (12) begin
+      address = ADDRESS_WINDOW + 16'(random.range(0, 4095));
+      value = random.word();
+      addresses.push_back(address);
+      request(COMMAND_WRITE, address, value, 1'b0);
+      void'(issue_write(address, value, 1'b0));
+    end
+    expect_outcome(STATUS_DONE, "back-to-back writes");
+    foreach (addresses[i])
+      check_read(addresses[i]);
+
+    // status counters, from crossings that read no map word
+    set_rows('{});
+    ring_write(ADDRESS_STATUS, random.word());
+    check_read(ADDRESS_STATUS);
+    traffic(300, 1, 4, 0, 20, 1'b1);
+    drain();
+    check_counters("ring");
+    ring_write(ADDRESS_STATUS, random.word());
+    check_read(ADDRESS_STATUS);
+  endtask
+
+  // a word that no crossing reads: slots above 18 are never addressed
+  function automatic logic [15:0] spare_address();
+    if (random.chance(50))
+      return ADDRESS_WINDOW + 16'(512 * random.range(0, REGIONS - 1) + random.range(16 * HALF_ROWS, 511));
+    return ADDRESS_CONFIRM + 16'(512 * random.range(0, 3) + 64 * random.range(0, REGIONS - 1) +
+                                 random.range(2 * HALF_ROWS, 63));
+  endfunction
+
+  function automatic logic [15:0] loaded_address(bit confirm);
+    int row = active_rows[random.range(0, active_rows.size() - 1)];
+    int region = region_of(row, random.range(0, PHI_COLUMNS - 1));
+    if (confirm)
+      return confirm_address(random.range(0, 3), region, slot_of(row), random.range(0, 1));
+    return window_address(region, slot_of(row), random.range(-WIRE_WINDOW, WIRE_WINDOW));
+  endfunction
+
+  // map, mask and threshold writes while crossings flow
+  task automatic rewrite_something();
+    int choice = random.range(0, 99);
+    if (choice < 45)
+      ring_write(loaded_address(1'b0), window_word());
+    else if (choice < 65)
+      ring_write(loaded_address(1'b1), confirm_word());
+    else if (choice < 80) begin
+      int word = random.range(0, 32);
+      ring_write(ADDRESS_MASK + 16'(word), mask_word(word));
+    end else if (choice < 90)
+      ring_write(ADDRESS_CONTROL, {24'(random.word()), 4'(random.range(1, 15)), 4'(random.range(0, 5))});
+    else
+      check_read(loaded_address(random.chance(50)));
+  endtask
+
+  task automatic run_map_writes();
+    bit traffic_done = 1'b0;
+
+    random_rows();
+    configure(random.range(1, 3), random.range(5, 10), 1'b1, 4);
+    load_maps();
+
+    fork
+      begin
+        traffic(2500, 2, 3, 3, 15, 1'b0);
+        traffic(2500, 2, 2, 3, 15, 1'b0);
+        traffic_done = 1'b1;
+      end
+      while (!traffic_done)
+        rewrite_something();
+    join
+    drain();
+  endtask
+
+  // strobes one cycle apart are dropped and counted
+  task automatic run_overrun();
+    set_rows('{0, 1, 35, 36});
+    configure(random.range(1, 3), random.range(5, 10), 1'b1, 4);
+    load_maps();
+    ring_write(ADDRESS_STATUS, random.word());
+
+    traffic(1500, 1, 3, 3, 15, 1'b1);
+    repeat (15)
+      core_step(1'b1, make_crossing(3, 15), 1'b0);
+    traffic(500, 1, 2, 3, 15, 1'b1);
+    drain();
+    check_counters("overrun");
+  endtask
+
+  // An access whose frame starts in the first ring cycle after the ring reset
+  // ends may be ignored by the node, but never half done.
+  task automatic access_after_ring_reset(logic [15:0] address);
+    logic [7:0] bytes [$];
+    logic [7:0] echo [$];
+    logic [31:0] value = random.word();
+    logic [3:0] outcome;
+    logic [31:0] data;
+    bit error;
+
+    ring_state = SETTLING;
+    ring_settle_cycle = ring_cycle + 12;
+    frame_bytes(bytes, 8'd0, COMMAND_WRITE, address, value);
+    ring_send(bytes, echo);
+    ring_idle(3);
+    fetch_settled(outcome, data);
+    if (outcome == STATUS_DONE)
+      error = issue_write(address, value, 1'b0);
+    else if (outcome != STATUS_NONE)
+      fail($sformatf("write in the first cycle after the ring reset: fetch gives status %h", outcome));
+    check_read(address);
+  endtask
+
+  task automatic refused_in_core_reset();
+    logic [15:0] address = spare_address();
+    logic [3:0] status;
+    logic [31:0] data;
+
+    ring_write(address, random.word());
+    fork
+      core_reset_pulse(14);
+      begin
+        ring_idle(5);
+        ring_command(8'd0, COMMAND_WRITE, address, random.word(), status, data);
+        if (status !== STATUS_REFUSED)
+          fail($sformatf("write during the core reset got status %h, expected refused", status));
+      end
+    join
+    expect_outcome(STATUS_DONE, "fetch after a refused write in the core reset");
+    check_read(address);
+  endtask
+
+  task automatic restore_configuration();
+    for (int word = MASK_WIRE_PIVOT / 32; word < (MASK_WIRE_PIVOT + WIRE_CHANNELS) / 32; word++)
+      ring_write(ADDRESS_MASK + 16'(word), mask_word(word));
+    ring_write(ADDRESS_CONTROL, {24'd0, 4'(random.range(5, 10)), 4'(random.range(1, 3))});
+  endtask
+
+  // each reset alone, both together, and overlapping, with crossings flowing
+  task automatic run_resets();
+    logic [15:0] address = spare_address();
+
+    random_rows();
+    configure(random.range(1, 3), random.range(5, 10), 1'b1, 4);
+    load_maps();
+    ring_write(address, random.word());
+
+    fork
+      traffic(1200, 2, 4, 3, 15, 1'b1);
+      begin
+        ring_idle(random.range(5, 10));
+        core_reset_pulse(8);
+        check_read(ADDRESS_CONTROL);
+        check_read(ADDRESS_MASK + 16'(random.range(0, 32)));
+        restore_configuration();
+      end
+    join
+
+    fork
+      traffic(1200, 2, 4, 3, 15, 1'b1);
+      begin
+        ring_idle(random.range(5, 10));
+        ring_reset_pulse(8);
+        access_after_ring_reset(address);
+        ring_idle(20);
+        ring_reset_pulse(8);
+        ring_idle(3);
+        expect_outcome(STATUS_NONE, "fetch after the ring reset");
+        check_read(ADDRESS_CONTROL);
+      end
+    join
+
+    fork
+      traffic(1200, 2, 4, 3, 15, 1'b1);
+      begin
+        ring_idle(random.range(5, 10));
+        both_reset_pulse(8);
+        access_after_ring_reset(address);
+        check_read(ADDRESS_CONTROL);
+        restore_configuration();
+      end
+    join
+
+    fork
+      traffic(1500, 1, 4, 3, 15, 1'b1);
+      begin
+        ring_idle(random.range(5, 10));
+        fork
+          core_reset_pulse(random.range(8, 14));
+          begin
+            ring_idle(random.range(0, 6));
+            ring_reset_pulse(random.range(8, 12));
+          end
+        join
+        ring_idle(3);
+        check_read(ADDRESS_CONTROL);
+        restore_configuration();
+        refused_in_core_reset();
+        restore_configuration();
+      end
+    join
+
+    drain();
+    check_counters("resets");
+  endtask
+
+  // a reset in each ring cycle of a write and its handshake
+  task automatic cut_write(bit core, int at);
+    logic [15:0] address = spare_address();
+    logic [7:0] bytes [$];
+    logic [7:0] echo [$];
+    logic [31:0] old;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [3:0] status;
+    logic [3:0] outcome;
+    realtime skew = real'(random.range(100, 800)) / 100.0 * 1ns;
+    string what = $sformatf("%s reset in ring cycle %0d of a write", core ? "core" : "ring", at - 4);
+    bit error;
+
+    ring_write(address, random.word());
+    ring_idle(12);
+    model.read_register(address, old, error);
+    value = random.word();
+    frame_bytes(bytes, 8'd0, COMMAND_WRITE, address, value);
+
+    fork
+      begin
+        ring_idle(3);
+        ring_send(bytes, echo);
+      end
+      begin
+        ring_idle(at);
+        #(skew);
+        if (core) begin
+          core_rst_n = 1'b0;
+          core_reset_asserted();
+        end else
+          assert_ring_reset();
+        ring_idle(8);
+        #(skew);
+        if (core) begin
+          core_rst_n = 1'b1;
+          core_reset_released();
+        end else begin
+          ring_rst_n = 1'b1;
+          ring_reset_released(12);
+        end
+      end
+    join
+    ring_idle(4);
+
+    fetch_settled(outcome, data);
+    status = echo[1][7:4];
+    if (core) begin
+      if (echo[0] !== 8'd255 || !(status inside {STATUS_ACCEPTED, STATUS_REFUSED}))
+        fail($sformatf("%s: echo %h %h", what, echo[0], echo[1]));
+      if (status == STATUS_REFUSED && outcome !== STATUS_DONE)
+        fail($sformatf("%s: refused, then fetch gives status %h", what, outcome));
+      if (status == STATUS_ACCEPTED && !(outcome inside {STATUS_DONE, STATUS_ABORTED}))
+        fail($sformatf("%s: accepted, then fetch gives status %h", what, outcome));
+    end else if (outcome !== STATUS_NONE)
+      fail($sformatf("%s: fetch gives status %h, expected none", what, outcome));
+
+    ring_read_raw(address, data);
+    if (core && status == STATUS_ACCEPTED && outcome == STATUS_DONE && data !== value)
+      fail($sformatf("%s: outcome done but the word reads %08h, written %08h", what, data, value));
+    else if ((core && status == STATUS_REFUSED || !core && at <= 12) && data !== old)
+      fail($sformatf("%s: the word reads %08h, expected it unchanged at %08h", what, data, old));
+    else if (data !== old && data !== value)
+      fail($sformatf("%s: the word reads %08h, neither %08h nor %08h", what, data, old, value));
+    $display("%s: %s%s", what, core ? (status == STATUS_ACCEPTED ? "accepted, " : "refused, ") : "",
+             data === value ? "performed" : "not performed");
+
+    // a confirmation write is whole in all four copies
+    if (address >= ADDRESS_CONFIRM)
+      for (int copy = 0; copy < 4; copy++) begin
+        logic [31:0] copy_data;
+        ring_read_raw(ADDRESS_CONFIRM + 16'(512 * copy) + (address & 16'h01FF), copy_data);
+        if (copy_data !== data)
+          fail($sformatf("%s: confirmation copy %0d reads %08h, copy read first %08h", what, copy, copy_data, data));
+      end
+    void'(issue_write(address, data, 1'b0));
+  endtask
+
+  task automatic run_reset_transfer();
+    for (int at = 0; at <= 22; at++)
+      cut_write(1'b1, at);
+    for (int at = 0; at <= 22; at++)
+      cut_write(1'b0, at);
+    ring_write(ADDRESS_CONTROL, random.word());
+    check_read(ADDRESS_CONTROL);
+  endtask
+
+  // review cases
+  task automatic duplicate_example();
+    int pts [3] = '{9, 7, 5};
+    crossing_t crossing = '0;
+    logic [31:0] word;
+    logic [1:0] number;
+    int unsigned strobe_cycle;
+
+    ring_write(ADDRESS_CONTROL, {24'd0, 4'd8, 4'd1});
+    for (int column = 0; column < 3; column++) begin
+      word = window_word();
+      word[19:16] = 4'(pts[column]);
+      ring_write(window_address(column, 10, 0), word);
+      for (int band = 0; band < 2; band++)
+        ring_write(confirm_address(random.range(0, 3), column, 10, band), 32'h0100_0001);
+      crossing.strip_pivot[24 * column + 5] = 1'b1;
+      crossing.strip_l0[24 * column + 5] = 1'b1;
+    end
+    crossing.wire_pivot[50] = 1'b1;
+    crossing.wire_l0[50] = 1'b1;
+    crossing.wire_l1[50] = 1'b1;
+    crossing.inner_map = 24'h00_0001;
+    crossing.inner_tile = 8'h01;
+
+    core_idle(5);
+    number = crossing_number;
+    core_step(1'b1, crossing, 1'b0);
+    strobe_cycle = core_cycle;
+    core_idle(LATENCY + 5);
+    if (last_output_cycle != strobe_cycle + LATENCY ||
+        last_first[23:2] !== candidate_word(40, 9, 1'b1, 1'b1, 0, 0, number) >> 2 ||
+        last_second[23:2] !== candidate_word(42, 5, 1'b1, 1'b1, 0, 0, number) >> 2)
+      fail($sformatf("three-column duplicate example: first %s second %s", describe_word(last_first),
+                     describe_word(last_second)));
+  endtask
+
+  task automatic class_zero_case(int output_threshold);
+    crossing_t crossing = '0;
+    logic [31:0] word;
+    logic [1:0] number;
+    int unsigned strobe_cycle;
+
+    ring_write(ADDRESS_CONTROL, {24'd0, 4'd8, 4'(output_threshold)});
+    for (int column = 0; column < 3; column++) begin
+      word = window_word();
+      word[19:16] = 4'd0;
+      ring_write(window_address(column, 10, 0), word);
+      word = window_word();
+      word[19:16] = (column == 1) ? 4'd12 : 4'd0;
+      ring_write(window_address(4 + column, 7, 0), word);
+      for (int band = 0; band < 2; band++) begin
+        ring_write(confirm_address(random.range(0, 3), column, 10, band), (column == 1) ? 32'd0 : 32'h0100_0001);
+        ring_write(confirm_address(random.range(0, 3), 4 + column, 7, band), 32'd0);
+      end
+      crossing.strip_pivot[24 * column + 5] = 1'b1;
+      crossing.strip_l0[24 * column + 5] = 1'b1;
+    end
+    crossing.wire_pivot[50] = 1'b1;
+    crossing.wire_l0[50] = 1'b1;
+    crossing.wire_l1[50] = 1'b1;
+    crossing.wire_pivot[130] = 1'b1;
+    crossing.wire_l0[130] = 1'b1;
+    crossing.wire_l1[130] = 1'b1;
+    crossing.inner_map = 24'h00_0001;
+    crossing.inner_tile = 8'h01;
+
+    core_idle(5);
+    number = crossing_number;
+    core_step(1'b1, crossing, 1'b0);
+    strobe_cycle = core_cycle;
+    core_idle(LATENCY + 5);
+    if (last_output_cycle != strobe_cycle + LATENCY ||
+        last_first[23:2] !== candidate_word(105, 12, 1'b0, 1'b0, 0, 0, number) >> 2 || last_second !== 24'd0)
+      fail($sformatf("class 0 and class 12 case, threshold %0d: first %s second %s", output_threshold,
+                     describe_word(last_first), describe_word(last_second)));
+  endtask
+
+  task automatic run_review();
+    logic [15:0] address;
+    logic [31:0] value;
+
+    set_rows('{9, 10, 25, 26});
+    active_mask_chance = 0;
+    check_read(ADDRESS_ID, 1'b1);
+    check_read(ADDRESS_CONTROL);
+    check_read(ADDRESS_STATUS);
+    configure(1, 8, 1'b1, 0);
+    load_maps();
+    traffic(400, 2, 5, 3, 15, 1'b1);
+    drain();
+
+    duplicate_example();
+    class_zero_case(0);
+    class_zero_case(1);
+
+    // ring accesses after each reset, with the strobe stopped
+    fork
+      traffic(300, 2, 4, 3, 15, 1'b1);
+      begin
+        ring_idle(5);
+        core_reset_pulse(8);
+      end
+    join
+    drain();
+    check_read(ADDRESS_CONTROL);
+    configure(1, 8, 1'b1, 0);
+    check_read(ADDRESS_CONTROL);
+    traffic(200, 2, 5, 3, 15, 1'b1);
+    drain();
+
+    ring_reset_pulse(8);
+    ring_idle(3);
+    expect_outcome(STATUS_NONE, "fetch after the ring reset");
+    address = spare_address();
+    ring_write(address, random.word());
+    check_read(address);
+
+    // a ring reset while a readback is in flight, then a write
+    for (int delay = 0; delay < 6; delay++) begin
+      request(COMMAND_READ, loaded_address(random.chance(50)), random.word(), 1'b0);
+      read_data_known = 1'b0;
+      ring_idle(delay);
+      ring_reset_pulse(8);
+      ring_idle(3);
+      address = spare_address();
+      ring_write(address, random.word());
+      check_read(address);
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 9.98;
+
+    random = new(longint'(seed));
+    model = new();
+    core_half = period_ns * 1ns / 2.0;
+    ring_phase = choose_ring_phase();
+    $display("test %s seed %0d, core_clk %0.3f ns, ring_clk phase %0.2f ns", test_name, seed, period_ns,
+             ring_phase / 1ns);
+
+    run_clocks();
+    start_up();
+
+    case (test_name)
+      "workload": run_workload();
+      "ring": run_ring();
+      "map_writes": run_map_writes();
+      "overrun": run_overrun();
+      "resets": run_resets();
+      "reset_transfer": run_reset_transfer();
+      "review": run_review();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain();
+    if (expected.size() != 0)
+      fail("crossings left without a result");
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(3ms);
+    $display("BENCH FAIL watchdog at %0.1f ns", $realtime / 1ns);
+    $finish;
+  end
+
+endmodule
