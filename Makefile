@@ -19,7 +19,7 @@ SIGNOFF_CONFIG := signoff/sector_logic.toml
 
 .PHONY: ci-function ci-early
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/function
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/placed.def --out $(BUILD)/ci/early

@@ -321,10 +321,16 @@ module sector_logic_tb;
   endfunction
 
   // Wire pivot hits stay in the loaded rows or on masked channels, so that no
-  // crossing reads a map word that the run has not loaded.
+  // crossing reads a map word that the run has not loaded. A mask write in
+  // progress counts only where the old and the new word agree.
   function automatic crossing_t make_crossing(int tracks, int noise);
     crossing_t crossing = '0;
-    logic [191:0] allowed = active_pivots | model.channel_mask[MASK_WIRE_PIVOT +: WIRE_CHANNELS];
+    logic [1055:0] masked = model.channel_mask;
+    logic [191:0] allowed;
+
+    if (pending && pending_address >= ADDRESS_MASK && pending_address < ADDRESS_MASK + 16'(MASK_WORDS))
+      masked[32 * (pending_address - ADDRESS_MASK) +: 32] &= pending_old;
+    allowed = active_pivots | masked[MASK_WIRE_PIVOT +: WIRE_CHANNELS];
 
     for (int n = 0; n < WIRE_CHANNELS; n++) begin
       crossing.wire_l0[n] = random.per_mille(noise);
