@@ -2,18 +2,36 @@ LAYOUT := $(BUILD)/layout
 VIEWS := $(BUILD)/views
 NETLIST ?= $(BUILD)/synth/sector_logic.v
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+CAPTURE_SDC ?= constraints/capture.sdc
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS := $(VIEWS)/$(SRAM).lef $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
-LAYOUT_ENV := LAYOUT=$(LAYOUT) VIEWS=$(VIEWS) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) THREADS=$(THREADS)
+LAYOUT_ENV := LAYOUT=$(LAYOUT) VIEWS=$(VIEWS) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+  CAPTURE_SDC=$(CAPTURE_SDC) THREADS=$(THREADS)
 
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl \
   flow/settings/kit.tcl flow/settings/floorplan.tcl
 PLACE_INPUTS := flow/place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl flow/settings/kit.tcl \
   flow/settings/floorplan.tcl flow/settings/place.tcl
+TIMING_INPUTS := $(wildcard $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)) constraints/test.sdc constraints/electrical.sdc \
+  flow/scenes.tcl flow/report_scenes.tcl flow/settings/kit.tcl
+CTS_INPUTS := flow/cts.tcl flow/clock_gates.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+  flow/settings/cts.tcl flow/settings/kit.tcl $(wildcard $(FUNC_SDC))
+POST_CTS_INPUTS := flow/post_cts.tcl flow/settings/place.tcl flow/settings/cts.tcl $(TIMING_INPUTS)
+GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+  flow/settings/route.tcl $(TIMING_INPUTS)
+ROUTE_INPUTS := flow/route.tcl flow/settings/route.tcl $(TIMING_INPUTS)
+FINISH_INPUTS := flow/finish.tcl flow/settings/finish.tcl $(TIMING_INPUTS)
 
-.PHONY: views floorplan place picture check-floorplan check-floorplan-bad
+CELL_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+GDS_INPUTS := --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+  --lef $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef $(CELL_KIT)/lef/sky130_fd_sc_hd.lef $(VIEWS)/$(SRAM).lef \
+  --cells $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+.PHONY: views floorplan place cts route final picture layout-picture check-floorplan check-floorplan-bad
 
 views: $(SRAM_VIEWS)
 
@@ -37,6 +55,42 @@ $(LAYOUT)/placed.odb $(LAYOUT)/placed.def &: \
 	  || { tail -20 $(LAYOUT)/place.log; exit 1; }
 	@grep '^worst slack\|^tns\|^Design area' $(LAYOUT)/place.log
 
+# clock tree, then repair behind it in a session of its own, as the constraints
+# can be read only once after the tree
+cts: $(LAYOUT)/post_cts.odb
+
+$(LAYOUT)/cts.odb $(LAYOUT)/cts.def &: $(LAYOUT)/placed.odb $(CTS_INPUTS)
+	$(LAYOUT_ENV) $(PNR) -exit flow/cts.tcl > $(LAYOUT)/cts.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/cts.log; exit 1; }
+	@grep 'CTS-0901\|^clock gates' $(LAYOUT)/cts.log
+
+$(LAYOUT)/post_cts.odb $(LAYOUT)/post_cts.def &: $(LAYOUT)/cts.odb $(POST_CTS_INPUTS)
+	$(LAYOUT_ENV) $(PNR) -exit flow/post_cts.tcl > $(LAYOUT)/post_cts.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/post_cts.log; exit 1; }
+	@grep '^slack\|^Design area' $(LAYOUT)/post_cts.log
+
+route: $(LAYOUT)/route.odb
+
+$(LAYOUT)/global_route.odb $(LAYOUT)/global_route.def &: $(LAYOUT)/post_cts.odb $(GLOBAL_ROUTE_INPUTS)
+	$(LAYOUT_ENV) $(PNR) -exit flow/global_route.tcl > $(LAYOUT)/global_route.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/global_route.log; exit 1; }
+	@grep 'repair round\|^slack' $(LAYOUT)/global_route.log | tail -10
+
+$(LAYOUT)/route.odb $(LAYOUT)/route.def &: $(LAYOUT)/global_route.odb $(ROUTE_INPUTS)
+	$(LAYOUT_ENV) $(PNR) -exit flow/route.tcl > $(LAYOUT)/route.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/route.log; exit 1; }
+	@grep 'DRT-0199' $(LAYOUT)/route.log | tail -1
+
+final: $(LAYOUT)/final.gds
+
+$(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v &: $(LAYOUT)/route.odb $(FINISH_INPUTS)
+	$(LAYOUT_ENV) $(PNR) -exit flow/finish.tcl > $(LAYOUT)/finish.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/finish.log; exit 1; }
+	@grep '^slack\|^instances\|^Design area\|^antenna\|check_drc' $(LAYOUT)/finish.log
+
+$(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/gds.py $(SRAM_VIEWS)
+	$(PYTHON_EXE) flow/gds.py --def $< $(GDS_INPUTS) --out $@
+
 picture: doc/images/placement.png
 
 doc/images/placement.png: $(LAYOUT)/placed.def flow/picture.tcl
@@ -44,6 +98,14 @@ doc/images/placement.png: $(LAYOUT)/placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=760 VIEWS=$(VIEWS) \
 	  $(OPENROAD) -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT)/picture.log; exit 1; }
+
+layout-picture: doc/images/layout.png
+
+doc/images/layout.png: $(LAYOUT)/final.def flow/layout_picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=760 VIEWS=$(VIEWS) \
+	  $(OPENROAD) -exit flow/layout_picture.tcl > $(LAYOUT)/layout_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/layout_picture.log; exit 1; }
 
 FLOORPLAN_DEF ?= $(LAYOUT)/placed.def
 FLOORPLAN_LOG ?= $(LAYOUT)/check_floorplan.log

@@ -87,110 +87,114 @@ to_ns = "load_end_ns"
 
 # feed points at the west and east ends of the met5 straps, as the floorplan writes them
 sources.VPWR = [
+  ["met5", 1.600, 2948.480],
+  ["met5", 1795.160, 2948.480],
   ["met5", 1.600, 2839.680],
-  ["met5", 1802.060, 2839.680],
+  ["met5", 1795.160, 2839.680],
   ["met5", 1.600, 2730.880],
-  ["met5", 1802.060, 2730.880],
+  ["met5", 1795.160, 2730.880],
   ["met5", 1.600, 2622.080],
-  ["met5", 1802.060, 2622.080],
+  ["met5", 1795.160, 2622.080],
   ["met5", 1.600, 2513.280],
-  ["met5", 1802.060, 2513.280],
+  ["met5", 1795.160, 2513.280],
   ["met5", 1.600, 2404.480],
-  ["met5", 1802.060, 2404.480],
+  ["met5", 1795.160, 2404.480],
   ["met5", 1.600, 2295.680],
-  ["met5", 1802.060, 2295.680],
+  ["met5", 1795.160, 2295.680],
   ["met5", 1.600, 2186.880],
-  ["met5", 1802.060, 2186.880],
+  ["met5", 1795.160, 2186.880],
   ["met5", 1.600, 2078.080],
-  ["met5", 1802.060, 2078.080],
+  ["met5", 1795.160, 2078.080],
   ["met5", 1.600, 1969.280],
-  ["met5", 1802.060, 1969.280],
+  ["met5", 1795.160, 1969.280],
   ["met5", 1.600, 1860.480],
-  ["met5", 1802.060, 1860.480],
+  ["met5", 1795.160, 1860.480],
   ["met5", 1.600, 1751.680],
-  ["met5", 1802.060, 1751.680],
+  ["met5", 1795.160, 1751.680],
   ["met5", 1.600, 1642.880],
-  ["met5", 1802.060, 1642.880],
+  ["met5", 1795.160, 1642.880],
   ["met5", 1.600, 1534.080],
-  ["met5", 1802.060, 1534.080],
+  ["met5", 1795.160, 1534.080],
   ["met5", 1.600, 1425.280],
-  ["met5", 1802.060, 1425.280],
+  ["met5", 1795.160, 1425.280],
   ["met5", 1.600, 1316.480],
-  ["met5", 1802.060, 1316.480],
+  ["met5", 1795.160, 1316.480],
   ["met5", 1.600, 1207.680],
-  ["met5", 1802.060, 1207.680],
+  ["met5", 1795.160, 1207.680],
   ["met5", 1.600, 1098.880],
-  ["met5", 1802.060, 1098.880],
+  ["met5", 1795.160, 1098.880],
   ["met5", 1.600, 990.080],
-  ["met5", 1802.060, 990.080],
+  ["met5", 1795.160, 990.080],
   ["met5", 1.600, 881.280],
-  ["met5", 1802.060, 881.280],
+  ["met5", 1795.160, 881.280],
   ["met5", 1.600, 772.480],
-  ["met5", 1802.060, 772.480],
+  ["met5", 1795.160, 772.480],
   ["met5", 1.600, 663.680],
-  ["met5", 1802.060, 663.680],
+  ["met5", 1795.160, 663.680],
   ["met5", 1.600, 554.880],
-  ["met5", 1802.060, 554.880],
+  ["met5", 1795.160, 554.880],
   ["met5", 1.600, 446.080],
-  ["met5", 1802.060, 446.080],
+  ["met5", 1795.160, 446.080],
   ["met5", 1.600, 337.280],
-  ["met5", 1802.060, 337.280],
+  ["met5", 1795.160, 337.280],
   ["met5", 1.600, 228.480],
-  ["met5", 1802.060, 228.480],
+  ["met5", 1795.160, 228.480],
   ["met5", 1.600, 119.680],
-  ["met5", 1802.060, 119.680],
+  ["met5", 1795.160, 119.680],
 ]
 sources.VGND = [
+  ["met5", 1.600, 2894.080],
+  ["met5", 1795.160, 2894.080],
   ["met5", 1.600, 2785.280],
-  ["met5", 1802.060, 2785.280],
+  ["met5", 1795.160, 2785.280],
   ["met5", 1.600, 2676.480],
-  ["met5", 1802.060, 2676.480],
+  ["met5", 1795.160, 2676.480],
   ["met5", 1.600, 2567.680],
-  ["met5", 1802.060, 2567.680],
+  ["met5", 1795.160, 2567.680],
   ["met5", 1.600, 2458.880],
-  ["met5", 1802.060, 2458.880],
+  ["met5", 1795.160, 2458.880],
   ["met5", 1.600, 2350.080],
-  ["met5", 1802.060, 2350.080],
+  ["met5", 1795.160, 2350.080],
   ["met5", 1.600, 2241.280],
-  ["met5", 1802.060, 2241.280],
+  ["met5", 1795.160, 2241.280],
   ["met5", 1.600, 2132.480],
-  ["met5", 1802.060, 2132.480],
+  ["met5", 1795.160, 2132.480],
   ["met5", 1.600, 2023.680],
-  ["met5", 1802.060, 2023.680],
+  ["met5", 1795.160, 2023.680],
   ["met5", 1.600, 1914.880],
-  ["met5", 1802.060, 1914.880],
+  ["met5", 1795.160, 1914.880],
   ["met5", 1.600, 1806.080],
-  ["met5", 1802.060, 1806.080],
+  ["met5", 1795.160, 1806.080],
   ["met5", 1.600, 1697.280],
-  ["met5", 1802.060, 1697.280],
+  ["met5", 1795.160, 1697.280],
   ["met5", 1.600, 1588.480],
-  ["met5", 1802.060, 1588.480],
+  ["met5", 1795.160, 1588.480],
   ["met5", 1.600, 1479.680],
-  ["met5", 1802.060, 1479.680],
+  ["met5", 1795.160, 1479.680],
   ["met5", 1.600, 1370.880],
-  ["met5", 1802.060, 1370.880],
+  ["met5", 1795.160, 1370.880],
   ["met5", 1.600, 1262.080],
-  ["met5", 1802.060, 1262.080],
+  ["met5", 1795.160, 1262.080],
   ["met5", 1.600, 1153.280],
-  ["met5", 1802.060, 1153.280],
+  ["met5", 1795.160, 1153.280],
   ["met5", 1.600, 1044.480],
-  ["met5", 1802.060, 1044.480],
+  ["met5", 1795.160, 1044.480],
   ["met5", 1.600, 935.680],
-  ["met5", 1802.060, 935.680],
+  ["met5", 1795.160, 935.680],
   ["met5", 1.600, 826.880],
-  ["met5", 1802.060, 826.880],
+  ["met5", 1795.160, 826.880],
   ["met5", 1.600, 718.080],
-  ["met5", 1802.060, 718.080],
+  ["met5", 1795.160, 718.080],
   ["met5", 1.600, 609.280],
-  ["met5", 1802.060, 609.280],
+  ["met5", 1795.160, 609.280],
   ["met5", 1.600, 500.480],
-  ["met5", 1802.060, 500.480],
+  ["met5", 1795.160, 500.480],
   ["met5", 1.600, 391.680],
-  ["met5", 1802.060, 391.680],
+  ["met5", 1795.160, 391.680],
   ["met5", 1.600, 282.880],
-  ["met5", 1802.060, 282.880],
+  ["met5", 1795.160, 282.880],
   ["met5", 1.600, 174.080],
-  ["met5", 1802.060, 174.080],
+  ["met5", 1795.160, 174.080],
   ["met5", 1.600, 65.280],
-  ["met5", 1802.060, 65.280],
+  ["met5", 1795.160, 65.280],
 ]

@@ -4,7 +4,9 @@ set die_margin 10.0
 
 # sram stack, six rows of two columns
 set stack_rows 6
-set row_channel 60.0
+# a row channel carries the buses of four memory ports from the band; at 60 um
+# its mouth beside the band overflowed the horizontal tracks by about 12%
+set row_channel 74.0
 set stack_margin 40.0
 set column_channel 60.0
 set east_channel 60.0

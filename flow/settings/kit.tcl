@@ -7,10 +7,15 @@ set cell_lef $cell_kit/lef/sky130_fd_sc_hd.lef
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef $views/$sram_master.lef
 
-# setup is judged at the slow corner; the sram has a typical view only
-set slow_libs [list \
-  $cell_kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-  $views/${sram_master}_TT_1p8V_25C.lib]
+# setup is judged at the slow corner, hold at the fast one as well; the sram
+# has a typical view only
+set sram_lib $views/${sram_master}_TT_1p8V_25C.lib
+set slow_libs [list $cell_kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $sram_lib]
+set fast_libs [list $cell_kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $sram_lib]
+
+# the kit's extraction rules drawn from calibre, by the corner's wire extreme
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.%s.calibre
+set corner_extremes {ss max tt nom ff min}
 
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
