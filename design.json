@@ -59,7 +59,9 @@
       "+test=overrun +seed=4",
       "+test=resets +seed=5",
       "+test=reset_transfer +seed=6",
-      "+test=review +seed=7"
+      "+test=review +seed=7",
+      "+test=coincidences +seed=8",
+      "+test=test_mode +seed=9"
     ],
     "seconds": 40
   },

@@ -43,6 +43,9 @@ module sector_logic_tb;
 
   sector_logic dut (.*);
 
+  // the ring domain runs on core_clk in test mode
+  wire ring_domain_clk = test_mode ? core_clk : ring_clk;
+
   // run settings
   string   test_name = "workload";
   int      seed = 1;
@@ -102,7 +105,7 @@ module sector_logic_tb;
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
 
-  always @(posedge ring_clk)
+  always @(posedge ring_domain_clk)
     ring_cycle <= ring_cycle + 1;
 
   task automatic run_clocks();
@@ -176,10 +179,10 @@ module sector_logic_tb;
   // ring outputs follow the inputs by one cycle, and are cleared at once by the ring reset
   logic ring_frame_taken = 1'b0;
 
-  always @(posedge ring_clk)
+  always @(posedge ring_domain_clk)
     ring_frame_taken <= ring_in_frame;
 
-  always @(negedge ring_clk) begin
+  always @(negedge ring_domain_clk) begin
     update_states();
     if (ring_rst_n === 1'b0) begin
       if (ring_out_frame !== 1'b0 || ring_out_data !== 8'd0)
@@ -187,6 +190,16 @@ module sector_logic_tb;
     end else if (ring_state == RUNNING && ring_out_frame !== ring_frame_taken)
       fail("ring_out_frame does not follow ring_in_frame one cycle later");
   end
+
+  // In test mode the ring registers take their inputs at the rising edge of
+  // core_clk. The falling-edge check above can't tell the two edges apart, so
+  // the outputs are checked again early in the high phase.
+  always @(posedge ring_domain_clk)
+    if (test_mode === 1'b1 && ring_rst_n === 1'b1 && ring_state == RUNNING) begin
+      #(core_half / 2);
+      if (ring_out_frame !== ring_frame_taken)
+        fail("test mode: ring_out_frame does not change at the rising edge of core_clk");
+    end
 
   // crossings
   function automatic void evaluate(expected_result entry);
@@ -278,11 +291,9 @@ module sector_logic_tb;
     return random.range(-window, window);
   endfunction
 
-  function automatic void add_track(inout crossing_t crossing);
+  function automatic void add_wire_track(inout crossing_t crossing);
     int row;
     int pivot;
-    int column;
-    int strip_pivot;
     int channel;
 
     if (active_rows.size() == 0)
@@ -292,7 +303,7 @@ module sector_logic_tb;
     pivot = row_first_channel(row) + random.range(0, row_channels(row) - 1);
     crossing.wire_pivot[pivot] = 1'b1;
     for (int layer = 0; layer < 3; layer++) begin
-      if (!random.chance(85))
+      if (!random.chance(75))
         continue;
       channel = pivot + track_offset(WIRE_WINDOW);
       if (channel < 0 || channel >= WIRE_CHANNELS)
@@ -303,14 +314,17 @@ module sector_logic_tb;
         default: crossing.wire_l2[channel] = 1'b1;
       endcase
     end
+  endfunction
 
-    column = random.range(0, PHI_COLUMNS - 1);
-    strip_pivot = STRIPS_PER_COLUMN * column + random.range(0, STRIPS_PER_COLUMN - 1);
-    crossing.strip_pivot[strip_pivot] = 1'b1;
+  function automatic void add_strip_track(inout crossing_t crossing);
+    int pivot = random.range(0, STRIP_CHANNELS - 1);
+    int channel;
+
+    crossing.strip_pivot[pivot] = 1'b1;
     for (int layer = 0; layer < 2; layer++) begin
-      if (!random.chance(80))
+      if (!random.chance(75))
         continue;
-      channel = strip_pivot + track_offset(STRIP_WINDOW);
+      channel = pivot + track_offset(STRIP_WINDOW);
       if (channel < 0 || channel >= STRIP_CHANNELS)
         continue;
       if (layer == 0)
@@ -344,8 +358,13 @@ module sector_logic_tb;
       crossing.strip_pivot[n] = random.per_mille(noise);
     end
 
-    for (int i = 0; i < tracks; i++)
-      add_track(crossing);
+    for (int i = 0; i < tracks; i++) begin
+      add_wire_track(crossing);
+      add_strip_track(crossing);
+    end
+    if (tracks > 0)
+      repeat (random.range(0, 2))
+        add_strip_track(crossing);
 
     crossing.inner_map = 24'(random.word() & random.word() & random.word());
     crossing.inner_tile = 8'(random.word() & random.word());
@@ -365,19 +384,20 @@ module sector_logic_tb;
         wait_cycles--;
       end
     end
+    core_idle(1);
   endtask
 
   // ring frames
   task automatic ring_idle(int cycles);
     repeat (cycles)
-      @(negedge ring_clk);
+      @(negedge ring_domain_clk);
   endtask
 
   // one byte per ring cycle, then one low cycle; the echo is the output one cycle later
   task automatic ring_send(input logic [7:0] bytes [$], output logic [7:0] echo [$]);
     echo.delete();
     for (int i = 0; i <= bytes.size(); i++) begin
-      @(negedge ring_clk);
+      @(negedge ring_domain_clk);
       if (i > 0)
         echo.push_back(ring_out_data);
       if (i < bytes.size()) begin
@@ -577,7 +597,7 @@ module sector_logic_tb;
   // reset pulses start a few ns after a ring_clk falling edge, which is never a core_clk edge
   task automatic core_reset_pulse(int cycles);
     realtime skew = real'(random.range(100, 800)) / 100.0 * 1ns;
-    @(negedge ring_clk);
+    @(negedge ring_domain_clk);
     #(skew);
     core_rst_n = 1'b0;
     core_reset_asserted();
@@ -589,7 +609,7 @@ module sector_logic_tb;
 
   task automatic ring_reset_pulse(int cycles);
     realtime skew = real'(random.range(100, 800)) / 100.0 * 1ns;
-    @(negedge ring_clk);
+    @(negedge ring_domain_clk);
     #(skew);
     assert_ring_reset();
     ring_idle(cycles);
@@ -600,7 +620,7 @@ module sector_logic_tb;
 
   task automatic both_reset_pulse(int cycles);
     realtime skew = real'(random.range(100, 800)) / 100.0 * 1ns;
-    @(negedge ring_clk);
+    @(negedge ring_domain_clk);
     #(skew);
     core_rst_n = 1'b0;
     core_reset_asserted();
@@ -626,10 +646,10 @@ module sector_logic_tb;
   endtask
 
   // map contents
-  function automatic logic [31:0] window_word();
+  function automatic logic [31:0] window_word(int zero_chance = 20);
     logic [31:0] word;
     for (int column = 0; column < 8; column++)
-      word[4 * column +: 4] = random.chance(20) ? 4'd0 : 4'(random.range(1, 15));
+      word[4 * column +: 4] = random.chance(zero_chance) ? 4'd0 : 4'(random.range(1, 15));
     return word;
   endfunction
 
@@ -661,20 +681,20 @@ module sector_logic_tb;
         active_pivots[p] = 1'b1;
   endfunction
 
-  // a pair of adjacent rows in each half
-  function automatic void random_rows();
-    int low = random.range(0, HALF_ROWS - 2);
-    int high = random.range(HALF_ROWS, R_ROWS - 2);
-    set_rows('{low, low + 1, high, high + 1});
+  // Three adjacent rows in each half, chosen by the seed, so that seeds 0 to 5
+  // modulo 6 between them load every row but 18.
+  function automatic void seed_rows();
+    int low = 3 * (seed % 6);
+    set_rows('{low, low + 1, low + 2, HALF_ROWS + low, HALF_ROWS + low + 1, HALF_ROWS + low + 2});
   endfunction
 
-  task automatic load_maps();
+  task automatic load_maps(int zero_chance = 20);
     foreach (active_rows[i])
       for (int column = 0; column < PHI_COLUMNS; column++) begin
         int region = region_of(active_rows[i], column);
         int slot = slot_of(active_rows[i]);
         for (int dr = -WIRE_WINDOW; dr <= WIRE_WINDOW; dr++)
-          ring_write_fast(window_address(region, slot, dr), window_word());
+          ring_write_fast(window_address(region, slot, dr), window_word(zero_chance));
         for (int band = 0; band < 2; band++)
           ring_write_fast(confirm_address(random.range(0, 3), region, slot, band), confirm_word());
       end
@@ -728,7 +748,7 @@ module sector_logic_tb;
     int unsigned last_output;
     real interval;
 
-    set_rows('{17, 18, 19, 20});
+    set_rows('{16, 17, 18, 19, 20, 21});
     configure(OUTPUT_THRESHOLD_RESET, BAND_THRESHOLD_RESET, 1'b1, 4);
     load_maps();
 
@@ -958,7 +978,7 @@ module sector_logic_tb;
   task automatic run_map_writes();
     bit traffic_done = 1'b0;
 
-    random_rows();
+    seed_rows();
     configure(random.range(1, 3), random.range(5, 10), 1'b1, 4);
     load_maps();
 
@@ -976,7 +996,7 @@ module sector_logic_tb;
 
   // strobes one cycle apart are dropped and counted
   task automatic run_overrun();
-    set_rows('{0, 1, 35, 36});
+    seed_rows();
     configure(random.range(1, 3), random.range(5, 10), 1'b1, 4);
     load_maps();
     ring_write(ADDRESS_STATUS, random.word());
@@ -1041,7 +1061,7 @@ module sector_logic_tb;
   task automatic run_resets();
     logic [15:0] address = spare_address();
 
-    random_rows();
+    seed_rows();
     configure(random.range(1, 3), random.range(5, 10), 1'b1, 4);
     load_maps();
     ring_write(address, random.word());
@@ -1274,7 +1294,7 @@ module sector_logic_tb;
     logic [15:0] address;
     logic [31:0] value;
 
-    set_rows('{9, 10, 25, 26});
+    set_rows('{9, 10, 11, 25, 26, 27});
     active_mask_chance = 0;
     check_read(ADDRESS_ID, 1'b1);
     check_read(ADDRESS_CONTROL);
@@ -1323,6 +1343,181 @@ module sector_logic_tb;
     end
   endtask
 
+  // coincidence sweep
+  function automatic void place_wire_hit(inout crossing_t crossing, input int layer, input int channel);
+    if (channel < 0 || channel >= WIRE_CHANNELS)
+      return;
+    case (layer)
+      0: crossing.wire_l0[channel] = 1'b1;
+      1: crossing.wire_l1[channel] = 1'b1;
+      default: crossing.wire_l2[channel] = 1'b1;
+    endcase
+  endfunction
+
+  // Layers is a set of triplet layers (bit n for layer n). The first of them
+  // sits at the lead offset, which is the dR wherever the set gives a
+  // coincidence. A second hit in the lead layer, no nearer than the first,
+  // tests the nearest-hit order, ties included.
+  function automatic void add_coincidence(inout crossing_t crossing, input int pivot, input int layers,
+                                          input int lead);
+    bit lead_placed = 1'b0;
+
+    crossing.wire_pivot[pivot] = 1'b1;
+    for (int layer = 0; layer < 3; layer++) begin
+      if (!layers[layer])
+        continue;
+      if (!lead_placed) begin
+        place_wire_hit(crossing, layer, pivot + lead);
+        if (random.chance(25)) begin
+          int distance = random.range((lead < 0 ? -lead : lead), WIRE_WINDOW + 1);
+          place_wire_hit(crossing, layer, pivot + (random.chance(50) ? distance : -distance));
+        end
+        lead_placed = 1'b1;
+      end else
+        place_wire_hit(crossing, layer, pivot + random.range(-WIRE_WINDOW, WIRE_WINDOW));
+    end
+  endfunction
+
+  function automatic int two_of_three();
+    int sets [5] = '{3, 5, 6, 6, 7};
+    return sets[random.range(0, 4)];
+  endfunction
+
+  function automatic void add_strip_coincidence(inout crossing_t crossing, input int column);
+    int pivot = STRIPS_PER_COLUMN * column + random.range(0, STRIPS_PER_COLUMN - 1);
+    int layers = random.range(1, 3);
+
+    crossing.strip_pivot[pivot] = 1'b1;
+    for (int layer = 0; layer < 2; layer++) begin
+      int channel = pivot + random.range(-STRIP_WINDOW, STRIP_WINDOW);
+      if (!layers[layer] || channel < 0 || channel >= STRIP_CHANNELS)
+        continue;
+      if (layer == 0)
+        crossing.strip_l0[channel] = 1'b1;
+      else
+        crossing.strip_l1[channel] = 1'b1;
+    end
+  endfunction
+
+  function automatic void add_strips(inout crossing_t crossing);
+    int column = random.range(0, PHI_COLUMNS - 1);
+
+    add_strip_coincidence(crossing, column);
+    if (random.chance(20))
+      add_strip_coincidence(crossing, random.range(0, PHI_COLUMNS - 1));
+    crossing.inner_map = 24'(random.word() & random.word());
+    crossing.inner_tile = 8'(random.word() & random.word());
+  endfunction
+
+  task automatic present_spaced(crossing_t crossing);
+    core_step(1'b1, crossing, 1'b0);
+    core_idle(random.range(1, 2));
+  endtask
+
+  // One coincidence in each half, so that both are outputs. Pivot k modulo 95
+  // of half 0 goes with pivot 95 + k of half 1. Even passes take dR from l0
+  // and odd passes from l1 with l0 absent, and each pair of passes moves the
+  // lead offset by one, so every pivot gives every dR from both layers. The
+  // last passes hold a single triplet layer, or no pivot hit, and give no
+  // coincidence there.
+  task automatic coincidence_sweep();
+    localparam int OFFSETS = 2 * WIRE_WINDOW + 1;
+    localparam int PASSES = 2 * OFFSETS + 3;
+    localparam int SPLIT = 5 * HALF_ROWS;
+
+    for (int pass = 0; pass < PASSES; pass++)
+      for (int k = 0; k < WIRE_CHANNELS - SPLIT; k++) begin
+        crossing_t crossing = '0;
+
+        for (int half = 0; half < 2; half++) begin
+          int pivot = half ? SPLIT + k : k % SPLIT;
+          int lead = (pass / 2 + k + 5 * half) % OFFSETS - WIRE_WINDOW;
+          int layers;
+
+          if (pass >= 2 * OFFSETS)
+            layers = 1 << random.range(0, 2);
+          else if (pass % 2 == 0)
+            layers = 1 | (random.chance(50) ? 2 : 4) | (random.chance(30) ? 6 : 0);
+          else
+            layers = 6;
+          add_coincidence(crossing, pivot, layers, lead);
+
+          // an l0 hit just outside the window
+          if (pass % 2 == 1 && random.chance(20))
+            place_wire_hit(crossing, 0, pivot + (random.chance(50) ? 8 : -8));
+          if (pass == PASSES - 1)
+            crossing.wire_pivot[pivot] = 1'b0;
+        end
+        add_strips(crossing);
+        present_spaced(crossing);
+      end
+  endtask
+
+  // Rows with two coincidences and regions with three or more qualified RoIs,
+  // where the smallest |dR| decides what is kept, with negative dR as often as
+  // positive.
+  task automatic ranking_crossings(int count);
+    repeat (count) begin
+      crossing_t crossing = '0;
+
+      for (int half = 0; half < 2; half++) begin
+        int rows = random.range(1, 4);
+        repeat (rows) begin
+          int row = HALF_ROWS * half + random.range(0, (half ? R_ROWS - HALF_ROWS : HALF_ROWS) - 1);
+          int first = row_first_channel(row);
+          int coincidences = random.chance(50) ? 2 : 1;
+          repeat (coincidences)
+            add_coincidence(crossing, first + random.range(0, row_channels(row) - 1), two_of_three(),
+                            random.range(-WIRE_WINDOW, WIRE_WINDOW));
+        end
+      end
+      for (int n = 0; n < WIRE_CHANNELS; n++)
+        if (random.per_mille(4))
+          place_wire_hit(crossing, random.range(0, 2), n);
+      add_strips(crossing);
+      present_spaced(crossing);
+    end
+  endtask
+
+  task automatic run_coincidences();
+    int rows [$];
+
+    for (int row = 0; row < R_ROWS; row++)
+      rows.push_back(row);
+    set_rows(rows);
+    active_mask_chance = 0;
+    configure(1, random.range(5, 10), 1'b0, 0);
+    load_maps(0);
+
+    coincidence_sweep();
+    drain();
+    ring_write(ADDRESS_CONTROL, {24'd0, 4'(random.range(5, 10)), 4'(random.range(1, 4))});
+    ranking_crossings(1500);
+    drain();
+    check_counters("coincidences");
+  endtask
+
+  // test mode with scan_en low: the ring domain runs on core_clk and the resets bypass their synchronizers
+  task automatic run_test_mode();
+    logic [15:0] address;
+
+    seed_rows();
+    expect_outcome(STATUS_NONE, "first fetch in test mode");
+    check_read(ADDRESS_ID, 1'b1);
+    configure(random.range(1, 3), random.range(5, 10), 1'b1, 4);
+    load_maps();
+    fork
+      traffic(1500, 2, 4, 3, 15, 1'b1);
+      repeat (12)
+        rewrite_something();
+    join
+    drain();
+    address = spare_address();
+    ring_write(address, random.word());
+    check_read(address);
+    check_counters("test mode");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1334,6 +1529,10 @@ module sector_logic_tb;
     random = new(longint'(seed));
     model = new();
     core_half = period_ns * 1ns / 2.0;
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+      core_half = 20ns;
+    end
     ring_phase = choose_ring_phase();
     $display("test %s seed %0d, core_clk %0.3f ns, ring_clk phase %0.2f ns", test_name, seed, period_ns,
              ring_phase / 1ns);
@@ -1349,6 +1548,8 @@ module sector_logic_tb;
       "resets": run_resets();
       "reset_transfer": run_reset_transfer();
       "review": run_review();
+      "coincidences": run_coincidences();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
