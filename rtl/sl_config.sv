@@ -63,6 +63,7 @@ module sl_config
   logic        register_write;
   logic        access_error;
   logic [31:0] mask_word;
+  logic [MASK_WORDS-1:0] mask_select;
   logic [31:0] read_value;
   logic        result_clk;
 
@@ -144,6 +145,9 @@ module sl_config
     select_mask <= (ring_address[15:6] == ADDRESS_MASK[15:6]) & (ring_address[5:0] < 6'(MASK_WORDS));
     select_window <= ring_address[15:12] == ADDRESS_WINDOW[15:12];
     select_confirm <= ring_address[15:11] == ADDRESS_CONFIRM[15:11];
+    for (int w = 0; w < MASK_WORDS; w++) begin
+      mask_select[w] <= ring_address[5:0] == 6'(w);
+    end
   end
 
   // memory requests
@@ -175,8 +179,14 @@ module sl_config
   assign access_error = ~(select_id | select_control | select_status | select_mask | select_window | select_confirm) | (select_id & command_write);
   assign complete = register_access | (window_ring_request & window_ring_done) | (confirm_ring_request & confirm_ring_done);
 
-  // word 32 is the only mask word with address bit 5 set
-  assign mask_word = command_address[5] ? mask_words[MASK_WORDS-1] : mask_words[command_address[4:0]];
+  // the mask words lie along the whole band, so the readback mux takes a select
+  // decoded on the way into the command copy rather than the address
+  always_comb begin
+    mask_word = '0;
+    for (int w = 0; w < MASK_WORDS; w++) begin
+      mask_word |= mask_words[w] & {32{mask_select[w]}};
+    end
+  end
 
   assign read_value = ({32{select_id}} & BLOCK_ID)
                     | ({32{select_control}} & {24'd0, band_threshold, output_threshold})

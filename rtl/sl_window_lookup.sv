@@ -43,6 +43,7 @@ module sl_window_lookup
   logic                     ring_busy;
   logic                     ring_start;
   logic [REGIONS-1:0]       ring_map_select;
+  logic [REGIONS-1:0]       ring_read_select;
   logic                     ring_write_select;
   logic                     ring_capture;
   logic                     ring_load;
@@ -60,6 +61,7 @@ module sl_window_lookup
     if (!rst_n) begin
       ring_busy <= 1'b0;
       ring_map_select <= '0;
+      ring_read_select <= '0;
       ring_write_select <= 1'b0;
       ring_capture <= 1'b0;
       ring_load <= 1'b0;
@@ -67,6 +69,9 @@ module sl_window_lookup
     end else begin
       ring_busy <= ring_start || (ring_busy && ring_request);
       ring_map_select <= ring_start ? REGIONS'(1) << ring_map : '0;
+      if (ring_start) begin
+        ring_read_select <= REGIONS'(1) << ring_map;
+      end
       ring_write_select <= ring_start && ring_write;
       ring_capture <= |ring_map_select && !ring_write_select;
       ring_load <= ring_capture;
@@ -146,8 +151,19 @@ module sl_window_lookup
     .gated_clk   (ring_data_clk)
   );
 
+  // the maps span the die, so the readback mux takes the held map select of
+  // the access rather than the address
+  logic [31:0] ring_read_word;
+
+  always_comb begin
+    ring_read_word = '0;
+    for (int k = 0; k < REGIONS; k++) begin
+      ring_read_word |= window_word_a[k] & {32{ring_read_select[k]}};
+    end
+  end
+
   always_ff @(posedge ring_data_clk) begin
-    ring_read_data <= window_word_a[ring_map];
+    ring_read_data <= ring_read_word;
   end
 
   // candidates through stages 7 and 8
