@@ -1,5 +1,5 @@
 REFERENCE_DIR := $(BUILD)/reference
-REFERENCE_SKY130 ?= $(SYNTH_DIR)/sector_logic.v
+REFERENCE_SKY130 ?= $(LAYOUT)/final.v
 REFERENCE_THREADS ?= 4
 
 RTL_IHP := rtl/ihp/sl_sram_512x32.sv rtl/ihp/sl_clock_gate.sv rtl/ihp/sl_clock_mux.sv rtl/ihp/sl_sync.sv rtl/ihp/sl_reset_sync.sv

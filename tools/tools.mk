@@ -27,3 +27,5 @@ $(SYNTH_DIR)/sector_logic.v: $(RTL) $(wildcard constraints/*.sdc) tools/synth.tc
 
 .PHONY: FORCE
 FORCE:
+
+include tools/equivalence.mk
