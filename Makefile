@@ -7,19 +7,43 @@ RTL_UNITS := rtl/sl_hit_capture.sv rtl/sl_coincidence.sv rtl/sl_roi_former.sv rt
 RTL := rtl/sl_pkg.sv $(RTL_KIT) $(RTL_UNITS) rtl/sector_logic.sv
 
 .PHONY: all
-all: place
+all: final
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/check_layout.mk
 include tools/reference.mk
 include checks.mk
 
 # continuous integration
 SIGNOFF_CONFIG := signoff/sector_logic.toml
 
-.PHONY: ci-function ci-early
+.PHONY: ci-function ci-coverage ci-early
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/function
 
+ci-coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/ci/coverage
+
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/placed.def --out $(BUILD)/ci/early
+
+# the level from the sources to GDS, the sign-off command and the project's own checks
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+OWN_CHECKS := check-floorplan check-layout equivalence checks reference
+OWN_CHECK_BAD := check-floorplan-bad check-layout-bad equivalence-bad check-xprop-bad check-scan-bad check-skew-bad \
+  check-idle-bad reference_bad
+
+.PHONY: own-checks
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS) $(OWN_CHECK_BAD); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }

@@ -9,7 +9,7 @@ LAYOUT_DEF := $(firstword $(wildcard $(LAYOUT)/final.def) $(LAYOUT)/placed.def)
 checks: check-xprop check-scan check-skew check-idle
 
 # four-state simulation from reset
-XPROP_NETLIST ?= $(SYNTH_DIR)/sector_logic.v
+XPROP_NETLIST ?= $(LAYOUT)/final.v
 XPROP_DIR ?= $(CHECKS)/xprop
 
 check-xprop: $(XPROP_NETLIST) scripts/xprop_tb.sv $(CELL_MODELS)
@@ -90,9 +90,9 @@ check-skew-bad: tests/cases/skew_no_tree.tcl $(SRAM_VIEWS)
 	@echo "check-skew failed on the layout without a clock tree, as it must"
 
 # idle over load standard-cell power, from the workload run on a netlist or a layout
-IDLE_DESIGN ?= $(SYNTH_DIR)/sector_logic.v
+IDLE_DESIGN ?= $(LAYOUT)/final.v
 IDLE_DIR ?= $(CHECKS)/idle
-IDLE_SPEF ?=
+IDLE_SPEF ?= $(if $(filter $(LAYOUT)/final.v,$(IDLE_DESIGN)),$(LAYOUT)/final_nom.spef)
 IDLE_BENCH := rtl/sl_pkg.sv model/sl_model_pkg.sv tb/sl_bench_pkg.sv tb/sector_logic_tb.sv
 IDLE_NETLIST = $(if $(filter %.def,$(IDLE_DESIGN)),$(IDLE_DIR)/netlist.v,$(IDLE_DESIGN))
 IDLE_SIM = $(call simulate,power_window,-f $(CELL_MODELS) $(IDLE_NETLIST) $(IDLE_BENCH) scripts/power_window.sv \

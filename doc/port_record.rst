@@ -80,6 +80,24 @@ Cells and memories
      - none
      - scan flip-flops and 16 chains, inserted in the layout
      - ``scan_out`` is low in the reference and is not compared.
+   * - Two-input AND of the smallest drive
+     - sg13g2_and2_1 as synthesis maps it
+     - sky130_fd_sc_hd__and2_1 in place of every sky130_fd_sc_hd__and2_0
+     - The and2_0 layout breaks the kit's npc.2 spacing beside most of its
+       neighbours (20 markers in the first full sign-off run). The layout
+       swaps it before placement and keeps it out of every repair.
+   * - Strobe input buffer
+     - none (not placed)
+     - sky130_fd_sc_hd__buf_4 behind ``hit_strobe``
+     - ``hit_strobe`` reaches gate enables and logic rather than a register,
+       so it gets an input buffer that later repairs keep.
+   * - Cell and technology views of the layout
+     - not placed
+     - the flow platform's sky130_fd_sc_hd LEF views
+     - The kit's own cell LEF gives the antenna diode's pin a gate area, which
+       hides long met4 runs into small gates from the router's antenna check
+       (22 nets in the first full sign-off run). Sign-off reads the platform's
+       views, and so does the layout.
 
 Constraints
 -----------

@@ -334,13 +334,18 @@ Outline
 ~~~~~~~
 
 The core height is set by the memory stack. Six rows of macros 416.54 um
-high, five 60 um channels between the rows and a 40 um channel above and
-below the stack give 6 x 416.54 + 5 x 60 + 2 x 40 = 2,879.24 um. The top
-edge of a macro routes cleanly only where it lies 0.8 to 1.5 um above a
-multiple of 6.9 um, so every top edge is placed 1.1 um above one and the row
-pitch is 69 x 6.9 = 476.1 um. The row channels are then 59.56 um, the channel
-below the stack grows to about 43 um, and the core is 1,059 cell rows high
-(2,880.48 um).
+high, five row channels of about 74 um and a 40 um channel above and below
+the stack give 6 x 416.54 + 5 x 74 + 2 x 40 = 2,949.24 um. The top edge of a
+macro routes cleanly only where it lies 0.8 to 1.5 um above a multiple of
+6.9 um, so every top edge is placed 1.1 um above one and the row pitch is
+71 x 6.9 = 489.9 um. The row channels are then 73.36 um, the channel below
+the stack grows to about 43 um, and the core is 1,085 cell rows high
+(2,951.20 um).
+
+A row channel carries the buses of four memory ports into the stack from the
+band, about 250 nets. At 60 um its mouth beside the band lacked about 12% of
+the horizontal tracks that global routing asked for, and 74 um gives each
+mouth two more 6.9 um gcells.
 
 The east block holds two macro columns of 683.1 um, a 60 um channel between
 them and a 60 um channel along the east edge, which is 2 x 683.1 + 2 x 60 =
@@ -348,8 +353,8 @@ them and a 60 um channel along the east edge, which is 2 x 683.1 + 2 x 60 =
 
 The width W of the west band follows from the first synthesis. Utilization
 is the area of all standard cells, every flip-flop counted at its scan size
-and tap cells included, over the band area of W x 2,880 um. Taps placed every
-14 um in a checkerboard take 0.46 / 28 = 1.6% of the band, so W = A / (2,880
+and tap cells included, over the band area of W x 2,951 um. Taps placed every
+14 um in a checkerboard take 0.46 / 28 = 1.6% of the band, so W = A / (2,951
 um x (0.55 - 0.016)) for a cell area A. The planned 0.8 to 0.9 mm² of cells
 gives W of 520 to 586 um (estimate). With W = 550 um the core is 2,037 by
 2,880 um (5.87 mm²) and 1.41 times as tall as it is wide, and a 10 um margin
@@ -357,6 +362,11 @@ on every side makes the die about 2,057 by 2,902 um (5.97 mm²), inside the 7
 mm² of the die plan. Cells of 0.85 mm² and the macros then fill about 73% of
 the core. The floorplan check reports the utilization, the ratio of cell and
 macro area to the core area, and the aspect ratio.
+
+The synthesized netlist has A = 455,870 um², half the plan, which gives
+W = 289.8 um, a core of 1,776.5 by 2,951.2 um and a die of 1,796.8 by
+2,973.0 um (5.34 mm²). The core is 1.66 times as tall as it is wide, so the
+aspect ratio of about 1.4 is not met at 55% utilization.
 
 Regions
 ~~~~~~~
@@ -601,7 +611,7 @@ and the figures that rest on that view are estimates.
      - 40 ns less 40% of 40 ns and 0.3 ns
      - 23.7 ns
    * - West pin pitch
-     - 2,880 um over 1,057 pins
+     - 2,951 um over 1,057 pins
      - 2.72 um, one pin in four met3 tracks of 0.68 um
    * - Reset low time
      - eight ring_clk cycles, against the 150 ns that the core reset needs

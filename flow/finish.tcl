@@ -6,13 +6,36 @@ set layout $::env(LAYOUT)
 foreach lib [concat [lindex $slow_libs 0] $fast_libs] {
   read_liberty $lib
 }
-read_db $layout/route.odb
+read_db $layout/eco.odb
 set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
 
 # written ahead of the extraction, which drops the router's patches
 write_db $layout/final.odb
 write_def $layout/final.def
-write_verilog -remove_cells [get_lib_cells [lmap name $physical_cells {string cat */ $name}]] $layout/final.v
+
+# the router's own checks on the whole layout
+puts "antenna violations: [check_antennas -report_file $layout/final_antenna.rpt]"
+drt::check_drc -output_file $layout/final_drc.rpt
+
+# placed cells without fill and decap
+set cells 0
+foreach inst [$block getInsts] {
+  if {![regexp $physical_pattern [[$inst getMaster] getName]]} {
+    incr cells
+  }
+}
+puts "instances: $cells without fill and decap, [llength [$block getInsts]] in all"
+report_design_area
+
+# cells without logic have no timing view, so they are taken out of this
+# session's copy before the netlist is written
+foreach inst [$block getInsts] {
+  if {[regexp $physical_pattern [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq $tap_master} {
+    odb::dbInst_destroy $inst
+  }
+}
+write_verilog $layout/final.v
 
 set ::clock_tree_built 1
 source flow/scenes.tcl
@@ -26,16 +49,3 @@ foreach scene [get_scenes] {
 }
 source flow/report_scenes.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# placed cells without fill and decap, and the router's own checks
-set block [ord::get_db_block]
-set cells 0
-foreach inst [$block getInsts] {
-  if {![regexp {__(fill|decap)_\d+$} [[$inst getMaster] getName]]} {
-    incr cells
-  }
-}
-puts "instances: $cells without fill and decap, [llength [$block getInsts]] in all"
-report_design_area
-puts "antenna violations: [check_antennas -report_file $layout/final_antenna.rpt]"
-drt::check_drc -output_file $layout/final_drc.rpt

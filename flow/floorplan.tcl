@@ -13,6 +13,17 @@ read_verilog $::env(NETLIST)
 link_design sector_logic
 set_thread_count $::env(THREADS)
 
+# cells that break the implant rules beside their neighbours
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $npc_swaps $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $npc_swaps $master]]
+    incr swapped
+  }
+}
+puts "npc swap: $swapped cells"
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -24,14 +24,16 @@ POST_CTS_INPUTS := flow/post_cts.tcl flow/settings/place.tcl flow/settings/cts.t
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
   flow/settings/route.tcl $(TIMING_INPUTS)
 ROUTE_INPUTS := flow/route.tcl flow/settings/route.tcl $(TIMING_INPUTS)
+ECO_INPUTS := flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl $(TIMING_INPUTS)
 FINISH_INPUTS := flow/finish.tcl flow/settings/finish.tcl $(TIMING_INPUTS)
 
 CELL_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 GDS_INPUTS := --tech $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
-  --lef $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef $(CELL_KIT)/lef/sky130_fd_sc_hd.lef $(VIEWS)/$(SRAM).lef \
+  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(VIEWS)/$(SRAM).lef \
   --cells $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
-.PHONY: views floorplan place cts route final picture layout-picture check-floorplan check-floorplan-bad
+.PHONY: views floorplan place cts route eco final picture layout-picture check-floorplan check-floorplan-bad
 
 views: $(SRAM_VIEWS)
 
@@ -81,9 +83,17 @@ $(LAYOUT)/route.odb $(LAYOUT)/route.def &: $(LAYOUT)/global_route.odb $(ROUTE_IN
 	  || { tail -20 $(LAYOUT)/route.log; exit 1; }
 	@grep 'DRT-0199' $(LAYOUT)/route.log | tail -1
 
+# the last timing misses, repaired on the routed database
+eco: $(LAYOUT)/eco.odb
+
+$(LAYOUT)/eco.odb $(LAYOUT)/eco.def &: $(LAYOUT)/route.odb $(ECO_INPUTS)
+	$(LAYOUT_ENV) $(PNR) -exit flow/eco.tcl > $(LAYOUT)/eco.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/eco.log; exit 1; }
+	@grep '^slack' $(LAYOUT)/eco.log
+
 final: $(LAYOUT)/final.gds
 
-$(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v &: $(LAYOUT)/route.odb $(FINISH_INPUTS)
+$(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v &: $(LAYOUT)/eco.odb $(FINISH_INPUTS)
 	$(LAYOUT_ENV) $(PNR) -exit flow/finish.tcl > $(LAYOUT)/finish.log 2>&1 \
 	  || { tail -20 $(LAYOUT)/finish.log; exit 1; }
 	@grep '^slack\|^instances\|^Design area\|^antenna\|check_drc' $(LAYOUT)/finish.log

@@ -18,6 +18,12 @@ set_routing_layers -signal [join $signal_layers -]
 
 source flow/sram_capture.tcl
 
+# the strobe reaches gate enables and logic, so it gets its own input buffer,
+# which later repairs must keep
+insert_buffer -net $strobe_port -buffer_cell $port_buffer -buffer_name ${strobe_port}_buffer \
+  -net_name ${strobe_port}_buffered
+set_dont_touch [get_cells ${strobe_port}_buffer*]
+
 # global placement, timing driven once the constraints exist
 set options [list -density $place_density -pad_left $global_padding -pad_right $global_padding]
 if {$timing_driven} {

@@ -31,7 +31,12 @@ foreach scene [get_scenes] {
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "slew and load violations on the extracted wires: $limits"
 if {$limits > 0} {
-  remove_fillers
+  # remove_fillers leaves the decap cells, which fill every gap of three sites
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in [concat $decap_cells $fill_cells]} {
+      odb::dbInst_destroy $inst
+    }
+  }
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
   set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding

@@ -81,7 +81,7 @@ reason = "scan chains are stitched in the layout, and scan_en is low in function
 # power
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 

@@ -1,2 +1,2 @@
-# cells without logic, left out of the netlist
-set physical_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1}
+# fill and decap cells, left out of the instance count and the netlist
+set physical_pattern {__(fill|decap)_\d+$}

@@ -2,8 +2,11 @@ set cell_kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set views $::env(VIEWS)
 
-set tech_lef $cell_kit/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $cell_kit/lef/sky130_fd_sc_hd.lef
+# the flow platform's views of the kit, as sign-off reads them; the kit's own
+# cell lef gives the antenna diode a gate area, so a net with a diode passes the
+# antenna check here at about a quarter of its real side-area ratio
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef $views/$sram_master.lef
 
@@ -20,4 +23,6 @@ set corner_extremes {ss max tt nom ff min}
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
-set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+# and2_0 breaks npc.2 beside most of its neighbours, so it gives way to and2_1
+set npc_swaps {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
+set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}

@@ -1,0 +1,29 @@
+read_db $::env(DB)
+set block [ord::get_db_block]
+
+# the wires of one routed signal net taken away
+set names [lsort [lmap net [$block getNets] {
+  expr {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 ? [$net getName] : [continue]}}]]
+set net [$block findNet [lindex $names 0]]
+odb::dbWire_destroy [$net getWire]
+puts "layout_bad: wires of [$net getName] removed"
+
+# a register of the hit map with its VGND pin left open
+set registers [lsort [lmap inst [$block getInsts] {
+  expr {[string match u_hit_capture.* [$inst getName]] && [$inst findITerm VGND] ne "NULL" ? [$inst getName] : [continue]}}]]
+set register [$block findInst [lindex $registers 0]]
+[$register findITerm VGND] disconnect
+puts "layout_bad: [$register getName]/VGND disconnected"
+
+# an sram moved 1 nm east, off the site columns and the manufacturing grid
+set srams [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]]
+set sram [$block findInst [lindex $srams 0]]
+set status [$sram getPlacementStatus]
+lassign [$sram getLocation] x y
+$sram setPlacementStatus PLACED
+$sram setLocation [expr {$x + 1}] $y
+$sram setPlacementStatus $status
+puts "layout_bad: [$sram getName] moved to [$sram getLocation]"
+
+write_db $::env(BAD_DB)
