@@ -44,7 +44,10 @@ module sector_logic_tb;
   sector_logic dut (.*);
 
   // the ring domain runs on core_clk in test mode
-  wire ring_domain_clk = test_mode ? core_clk : ring_clk;
+  // a net would step from x to 0 at time 0, a falling edge before any reset
+  logic ring_domain_clk = 1'b0;
+
+  always @* ring_domain_clk = test_mode ? core_clk : ring_clk;
 
   // run settings
   string   test_name = "workload";
