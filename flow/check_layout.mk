@@ -12,6 +12,11 @@ CHECK_LAYOUT_DRC ?= route_drc.rpt $(if $(ECO_INPUTS),eco_drc.rpt) final_drc.rpt
 check-layout: flow/check_layout.tcl flow/settings/floorplan.tcl $(TIMING_INPUTS) $(SRAM_VIEWS)
 	@mkdir -p $(CHECK_LAYOUT_DIR)
 	@echo "layout $(CHECK_LAYOUT_DB)"
+	@grep -h '"met5"' $(LAYOUT)/feed_points.toml > $(CHECK_LAYOUT_DIR)/feed_points.layout
+	@grep -h '"met5"' $(SIGNOFF_CONFIG) > $(CHECK_LAYOUT_DIR)/feed_points.signoff
+	@cmp -s $(CHECK_LAYOUT_DIR)/feed_points.layout $(CHECK_LAYOUT_DIR)/feed_points.signoff \
+	  && echo "pass  sign-off power sources equal the floorplan's feed points" \
+	  || { echo "FAIL  sign-off power sources differ from $(LAYOUT)/feed_points.toml"; exit 1; }
 	@$(LAYOUT_ENV) DB=$(CHECK_LAYOUT_DB) DRC_REPORTS="$(CHECK_LAYOUT_DRC)" $(PNR) -exit flow/check_layout.tcl > $(CHECK_LAYOUT_DIR)/check_layout.log 2>&1; \
 	  status=$$?; grep '^pass\|^FAIL\|^open\|^honoured\|^layout check' $(CHECK_LAYOUT_DIR)/check_layout.log; \
 	  test $$status -eq 0 && tail -1 $(CHECK_LAYOUT_DIR)/check_layout.log | grep -q '^layout check: PASS$$'

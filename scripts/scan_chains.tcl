@@ -33,6 +33,11 @@ proc plain_name {object} {
 proc scan_loads {net invert} {
   global scan_out_port
   set loads {}
+
+  # antenna repair hangs load gates with an open output on long nets
+  if {$net eq "NULL"} {
+    return $loads
+  }
   foreach bterm [$net getBTerms] {
     if {[string match "$scan_out_port\\\[*" [$bterm getName]]} {
       lappend loads [list port $bterm $invert]

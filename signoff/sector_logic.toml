@@ -88,113 +88,113 @@ to_ns = "load_end_ns"
 # feed points at the west and east ends of the met5 straps, as the floorplan writes them
 sources.VPWR = [
   ["met5", 1.600, 2948.480],
-  ["met5", 1795.160, 2948.480],
+  ["met5", 1791.020, 2948.480],
   ["met5", 1.600, 2839.680],
-  ["met5", 1795.160, 2839.680],
+  ["met5", 1791.020, 2839.680],
   ["met5", 1.600, 2730.880],
-  ["met5", 1795.160, 2730.880],
+  ["met5", 1791.020, 2730.880],
   ["met5", 1.600, 2622.080],
-  ["met5", 1795.160, 2622.080],
+  ["met5", 1791.020, 2622.080],
   ["met5", 1.600, 2513.280],
-  ["met5", 1795.160, 2513.280],
+  ["met5", 1791.020, 2513.280],
   ["met5", 1.600, 2404.480],
-  ["met5", 1795.160, 2404.480],
+  ["met5", 1791.020, 2404.480],
   ["met5", 1.600, 2295.680],
-  ["met5", 1795.160, 2295.680],
+  ["met5", 1791.020, 2295.680],
   ["met5", 1.600, 2186.880],
-  ["met5", 1795.160, 2186.880],
+  ["met5", 1791.020, 2186.880],
   ["met5", 1.600, 2078.080],
-  ["met5", 1795.160, 2078.080],
+  ["met5", 1791.020, 2078.080],
   ["met5", 1.600, 1969.280],
-  ["met5", 1795.160, 1969.280],
+  ["met5", 1791.020, 1969.280],
   ["met5", 1.600, 1860.480],
-  ["met5", 1795.160, 1860.480],
+  ["met5", 1791.020, 1860.480],
   ["met5", 1.600, 1751.680],
-  ["met5", 1795.160, 1751.680],
+  ["met5", 1791.020, 1751.680],
   ["met5", 1.600, 1642.880],
-  ["met5", 1795.160, 1642.880],
+  ["met5", 1791.020, 1642.880],
   ["met5", 1.600, 1534.080],
-  ["met5", 1795.160, 1534.080],
+  ["met5", 1791.020, 1534.080],
   ["met5", 1.600, 1425.280],
-  ["met5", 1795.160, 1425.280],
+  ["met5", 1791.020, 1425.280],
   ["met5", 1.600, 1316.480],
-  ["met5", 1795.160, 1316.480],
+  ["met5", 1791.020, 1316.480],
   ["met5", 1.600, 1207.680],
-  ["met5", 1795.160, 1207.680],
+  ["met5", 1791.020, 1207.680],
   ["met5", 1.600, 1098.880],
-  ["met5", 1795.160, 1098.880],
+  ["met5", 1791.020, 1098.880],
   ["met5", 1.600, 990.080],
-  ["met5", 1795.160, 990.080],
+  ["met5", 1791.020, 990.080],
   ["met5", 1.600, 881.280],
-  ["met5", 1795.160, 881.280],
+  ["met5", 1791.020, 881.280],
   ["met5", 1.600, 772.480],
-  ["met5", 1795.160, 772.480],
+  ["met5", 1791.020, 772.480],
   ["met5", 1.600, 663.680],
-  ["met5", 1795.160, 663.680],
+  ["met5", 1791.020, 663.680],
   ["met5", 1.600, 554.880],
-  ["met5", 1795.160, 554.880],
+  ["met5", 1791.020, 554.880],
   ["met5", 1.600, 446.080],
-  ["met5", 1795.160, 446.080],
+  ["met5", 1791.020, 446.080],
   ["met5", 1.600, 337.280],
-  ["met5", 1795.160, 337.280],
+  ["met5", 1791.020, 337.280],
   ["met5", 1.600, 228.480],
-  ["met5", 1795.160, 228.480],
+  ["met5", 1791.020, 228.480],
   ["met5", 1.600, 119.680],
-  ["met5", 1795.160, 119.680],
+  ["met5", 1791.020, 119.680],
 ]
 sources.VGND = [
   ["met5", 1.600, 2894.080],
-  ["met5", 1795.160, 2894.080],
+  ["met5", 1791.020, 2894.080],
   ["met5", 1.600, 2785.280],
-  ["met5", 1795.160, 2785.280],
+  ["met5", 1791.020, 2785.280],
   ["met5", 1.600, 2676.480],
-  ["met5", 1795.160, 2676.480],
+  ["met5", 1791.020, 2676.480],
   ["met5", 1.600, 2567.680],
-  ["met5", 1795.160, 2567.680],
+  ["met5", 1791.020, 2567.680],
   ["met5", 1.600, 2458.880],
-  ["met5", 1795.160, 2458.880],
+  ["met5", 1791.020, 2458.880],
   ["met5", 1.600, 2350.080],
-  ["met5", 1795.160, 2350.080],
+  ["met5", 1791.020, 2350.080],
   ["met5", 1.600, 2241.280],
-  ["met5", 1795.160, 2241.280],
+  ["met5", 1791.020, 2241.280],
   ["met5", 1.600, 2132.480],
-  ["met5", 1795.160, 2132.480],
+  ["met5", 1791.020, 2132.480],
   ["met5", 1.600, 2023.680],
-  ["met5", 1795.160, 2023.680],
+  ["met5", 1791.020, 2023.680],
   ["met5", 1.600, 1914.880],
-  ["met5", 1795.160, 1914.880],
+  ["met5", 1791.020, 1914.880],
   ["met5", 1.600, 1806.080],
-  ["met5", 1795.160, 1806.080],
+  ["met5", 1791.020, 1806.080],
   ["met5", 1.600, 1697.280],
-  ["met5", 1795.160, 1697.280],
+  ["met5", 1791.020, 1697.280],
   ["met5", 1.600, 1588.480],
-  ["met5", 1795.160, 1588.480],
+  ["met5", 1791.020, 1588.480],
   ["met5", 1.600, 1479.680],
-  ["met5", 1795.160, 1479.680],
+  ["met5", 1791.020, 1479.680],
   ["met5", 1.600, 1370.880],
-  ["met5", 1795.160, 1370.880],
+  ["met5", 1791.020, 1370.880],
   ["met5", 1.600, 1262.080],
-  ["met5", 1795.160, 1262.080],
+  ["met5", 1791.020, 1262.080],
   ["met5", 1.600, 1153.280],
-  ["met5", 1795.160, 1153.280],
+  ["met5", 1791.020, 1153.280],
   ["met5", 1.600, 1044.480],
-  ["met5", 1795.160, 1044.480],
+  ["met5", 1791.020, 1044.480],
   ["met5", 1.600, 935.680],
-  ["met5", 1795.160, 935.680],
+  ["met5", 1791.020, 935.680],
   ["met5", 1.600, 826.880],
-  ["met5", 1795.160, 826.880],
+  ["met5", 1791.020, 826.880],
   ["met5", 1.600, 718.080],
-  ["met5", 1795.160, 718.080],
+  ["met5", 1791.020, 718.080],
   ["met5", 1.600, 609.280],
-  ["met5", 1795.160, 609.280],
+  ["met5", 1791.020, 609.280],
   ["met5", 1.600, 500.480],
-  ["met5", 1795.160, 500.480],
+  ["met5", 1791.020, 500.480],
   ["met5", 1.600, 391.680],
-  ["met5", 1795.160, 391.680],
+  ["met5", 1791.020, 391.680],
   ["met5", 1.600, 282.880],
-  ["met5", 1795.160, 282.880],
+  ["met5", 1791.020, 282.880],
   ["met5", 1.600, 174.080],
-  ["met5", 1795.160, 174.080],
+  ["met5", 1791.020, 174.080],
   ["met5", 1.600, 65.280],
-  ["met5", 1795.160, 65.280],
+  ["met5", 1791.020, 65.280],
 ]

@@ -4,6 +4,7 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 
 # slew and load on the extracted wires; sign-off read up to 1.42 ns against the
-# 1.0 ns limit where the routing step's own repair had passed
-set eco_slew_margin 0
-set eco_cap_margin 0
+# 1.0 ns limit where the routing step's own repair had passed, and 1.29 ns
+# where this step repaired without a margin
+set eco_slew_margin 10
+set eco_cap_margin 10

@@ -6,10 +6,18 @@ read_lef $sram_lef
 read_def $::env(DEF)
 set block [ord::get_db_block]
 
+# the next scan flop, through hold buffers on the way
 proc scan_load {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set output [[$iterm getInst] findITerm X]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A" && $output ne "NULL"
+        && [$output getNet] ne "NULL"} {
+      return [scan_load [$output getNet]]
     }
   }
   error "scan_skip: no scan flop on [$net getName]"
