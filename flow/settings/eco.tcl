@@ -8,3 +8,4 @@ set eco_hold_margin 0.05
 # where this step repaired without a margin
 set eco_slew_margin 10
 set eco_cap_margin 10
+set eco_limit_rounds 2
