@@ -517,6 +517,32 @@ pins are balanced with the register tree. The free and gated branches are
 balanced against each other, because the edge-1 registers on the free branch
 launch into the gated banks.
 
+The tree is built by the layout's tree builder on core_clk with a skew limit
+of 0.3 ns on its own estimate, and a slew limit of 150 ps at every register
+clock pin, which is the sign-off limit at tt held at ss as well. One register
+at the end of a 340 um leaf wire read 153 ps at tt before that limit was set.
+The clock gates are placed before the tree is built: each bank gate at the
+centre of its registers, each memory gate on the channel edge of its memory,
+and the root gate where the column channel crosses the middle row channel.
+The ring clock reaches the ring domain through the clock mux with no tree
+of its own.
+
+As built, the tree has up to 23 levels. The mean clock arrival at the
+registers and the core skew over every core_clk register and memory clock
+pin, from the extracted layout of run signoff_final (make check-skew), are:
+
+============ ============ =========
+Corner       Mean arrival Skew
+============ ============ =========
+ss_100C_1v60 5.56 ns      0.741 ns
+tt_025C_1v80 3.06 ns      0.448 ns
+ff_n40C_1v95 2.03 ns      0.296 ns
+============ ============ =========
+
+The skew limit is met at tt and ff and missed by 0.14 ns at ss. The spread
+is about 14% of the insertion delay at every corner, so a shorter tree is
+the remedy, rather than a tighter balance on the builder's estimate.
+
 Power grid
 ----------
 
@@ -654,3 +680,13 @@ through the ring. ``cand_strobe``, ``cand_first``, ``cand_second``,
 ``ring_out_frame`` and ``ring_out_data`` must be equal in every cycle.
 ``scan_out`` is left out, because only the sky130 netlist has stitched
 chains.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 90f3b86, the last change that the layout runs
+called for (ring readback selects). From this commit on, an RTL change needs
+a reason from a sign-off report, a review item or a failing test, and the
+coverage check runs in continuous integration with the bench, mutant and
+layout checks.
+

@@ -1,8 +1,9 @@
 Global route and the row channels
 =================================
 
-The first global route of the full-size layout (commit 0967753 with the clock
-tree and routing stages then being written) overflowed at the mouths of the
+The first global route of the full-size layout (commit 0967753, with the
+clock tree and routing stages in the work tree as commit 0161c36 took them in
+but for the two changes below) overflowed at the mouths of the
 memory row channels beside the west band. The first whole route left 357
 tracks of overflow, and after the two rounds of repair on the routes, which
 mend incrementally, 74 tracks over 292 gcell edges remained::

@@ -1,10 +1,10 @@
 Ring readback selects
 =====================
 
-With the antenna, slew and npc.2 fixes of the first full sign-off in place,
-the layout of commit 77973aa's predecessor RTL (run layout_c) still missed
-setup at ss on the ring readback paths, and the repair after global routing
-could not mend them::
+With the antenna, slew and npc.2 fixes of the first full sign-off in place
+(run layout_c, on the RTL of commit 005d6b0 with the layout scripts that
+commit ebdb5f0 took in), the layout still missed setup at ss on the ring
+readback paths, and the repair after global routing could not mend them::
 
     u_window_lookup.ring_read_data[9]$_DFF_P_/D     14.92   15.40   -0.48 (VIOLATED)
     u_config.core_read_data[19]$_DFF_P_/D           15.26   15.73   -0.47 (VIOLATED)
@@ -32,7 +32,7 @@ Setup slack, func ss (ns)      before (layout_c)  after (layout_d)
 After global-route repair      -0.485             +0.689
 After detailed routing         -0.511             -0.039
 After the routed repair step   -3.009             +0.180
-Sign-off                       not run            met, all 66 items
+Sign-off                       not run            +0.42 (signoff_second)
 ============================== ================== ==================
 
 The layout_c repair step made setup worse, to -3.0 ns, because the decap

@@ -1,3 +1,10 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,instances,record
 place_first,6b5870c,place,0.95,0.00,,,,5137106,74627,place_first.rst
 ci_first,5f080f6,place,0.95,0.00,,,,5137106,74627,ci_first.rst
+global_route_60um,0967753 (work tree),global_route,0.240,,0.104,74,,5137106,,global_route_channels.rst
+global_route_74um,0161c36,global_route,-0.014,,0.058,0,,5242866,,global_route_channels.rst
+signoff_first,0161c36,signoff,-0.297,,0.059,0,20,5242866,82714,signoff_first.rst
+ring_readback_before,005d6b0 (work tree),eco,-3.009,,0.060,0,0,5242866,,ring_readback.rst
+signoff_second,ebdb5f0,signoff,0.422,,0.105,0,0,5230648,,signoff_final.rst
+signoff_third,ae43d98,signoff,0.296,,0.120,0,0,5230648,,signoff_final.rst
+signoff_final,2c8fda0,signoff,0.539,0.00,0.120,0,0,5230648,83202,signoff_final.rst

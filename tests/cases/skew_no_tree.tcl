@@ -23,7 +23,7 @@ while {[llength $nets] > 0} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {__(clkbuf|buf|clkdlybuf\w+|clkinv|clkinvlp|inv)_\d+$} $master]} {
+      if {[regexp {__(clkbuf|buf|bufbuf|bufinv|clkdlybuf\w+|clkinv|clkinvlp|inv)_\d+$} $master]} {
         set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
         set below [$output getNet]
         odb::dbInst_destroy $inst
