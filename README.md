@@ -62,7 +62,9 @@ Open (signoff/pending lists each miss with its figure):
 
 - Core skew at ss: 0.741 ns against 0.6 ns. The tree has up to 23 levels and
   5.56 ns of insertion delay at ss, and its spread is about 14% of that at
-  every corner. A shorter tree was not tried.
+  every corner. Three other settings of the tree builder were tried and
+  rejected (runs/clock_tree_trials.rst); a shallower gated branch was not
+  tried.
 - Aspect ratio: 1.67 against about 1.4, because the logic is half the planned
   area and the SRAM stack fixes the height.
 - One control mutant survives (the access-active term of the handshake busy
@@ -74,6 +76,7 @@ Open (signoff/pending lists each miss with its figure):
     make place          # floorplan and placement, build/layout/
     make final          # clock tree, routing, repair, GDS: build/layout/final.*
     make signoff        # all of the above, the sign-off command and the own checks
+                        # (exits non-zero while the core skew at ss is open)
     make reference      # IHP netlist beside the routed sky130 netlist
     bash .ci/run        # the test command that CI runs
 
