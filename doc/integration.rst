@@ -9,12 +9,15 @@ inputs on the south edge. Ports, registers and the ring protocol are given
 in Sector logic interface, and the function and its derivations in Sector
 logic specification.
 
-Unless a row names another source, the figures below come from run
-signoff_closure on the layout of commit 88ac7f6 (the sign-off run and the
-project's own checks on its layout) and from the committed constraints and
-sign-off configuration. The outline and the pin table are read from the
-routed layout, ``build/layout/final.def``, whose outline is that of run
-signoff_closure.
+These notes describe release 1.0, commit deedf0c. Unless a row names another
+source, the figures below come from run signoff_closure on the layout of
+commit 88ac7f6 (the sign-off run and the project's own checks on its
+layout) and from the committed constraints and sign-off configuration. Run
+release_1_0, the ``make signoff`` of release 1.0 from a clean checkout,
+rebuilt that layout byte for byte (the same ``final.def``), and its sign-off
+report and own checks gave every figure quoted here unchanged. The outline
+and the pin table are read from the routed layout,
+``build/layout/final.def``.
 
 Outline
 -------
@@ -173,9 +176,10 @@ strap positions were read from the DEF of the floorplan. The met5 straps
 cross the SRAMs and join their met4 supply pins at every crossing.
 
 The chip's supply ring joins the block at the west and east ends of its 27
-met5 straps per net, which are also the block's supply pins. The feed points
-for the static drop analysis lie 1.6 um inside each die edge, at x = 1.600
-and x = 1,791.020 um.
+full-width met5 straps per net. The abstract gives each net 31 met5 straps
+as its supply pin, the 27 and four shorter ones. The feed points for the
+static drop analysis lie 1.6 um inside each die edge, at x = 1.600 and
+x = 1,791.020 um.
 
 ===== ============ ====================== ======== ==============
 Net   Feed points  y (um)                 Pitch    x (um)
@@ -205,7 +209,7 @@ Idle power                    3.55% of the load power at tt          check-idle,
 ============================= ====================================== ==========================
 
 The workload runs two crossings per five core_clk cycles at 9.98 ns (bench
-run ``test=workload,seed=1``). At 1.80 V its 104.1 mW is about 58 mA. The
+run ``test=workload,seed=1``). At 1.80 V its 106.9 mW is about 59 mA. The
 peak current and the drop under switching were not analysed.
 
 Resets

@@ -155,11 +155,13 @@ Reference results
 -----------------
 
 ``make reference_synth`` builds the reference netlist and ``make reference``
-runs the comparison. The sky130 side is the synthesized netlist until the
-routed one takes its place. The testbench loads every map word that a
-crossing can read through the ring, then runs crossings at two per five
-cycles and at one every two cycles with ring reads and a threshold write
-beside them. Both netlists start from unknown memory contents.
+runs the comparison. The sky130 side is the routed netlist,
+``build/layout/final.v``. The figures below are those of run release_1_0,
+the ``make signoff`` of release 1.0 (commit deedf0c), which runs both. The
+testbench loads every map word that a crossing can read through the ring,
+then runs crossings at two per five cycles and at one every two cycles with
+ring reads and a threshold write beside them. Both netlists start from
+unknown memory contents.
 
 The sky130 cells run as unit-delay functional models. The SG13G2 cell models
 have no delays, so their flip-flops are given 1 ns from clock to output by
@@ -168,10 +170,10 @@ an SDF file, to keep the gated and free clock branches from racing.
 ============================================== ==========================
 Figure                                         Result
 ============================================== ==========================
-SG13G2 cells (SRAMs included)                  44,035
-SG13G2 registers                               10,214
+SG13G2 cells (SRAMs included)                  44,205
+SG13G2 registers                               10,245
 SG13G2 area                                    2.62 mm²
-Setup slack at 9.98 ns, slow corner (estimate) +1.82 ns
+Setup slack at 9.98 ns, slow corner (estimate) +1.15 ns
 Map and register writes through the ring       2,521
 Crossings                                      1,350
 Core cycles and ring cycles compared           155,163 and 38,712

@@ -379,9 +379,10 @@ The planned size follows from the first synthesis as well. The full
 function, with every pivot channel evaluated in each cycle, maps to about
 40,000 cells (39,573 with 10,245 registers), and the planned size is
 corrected to that from the 80,000 placed instances first estimated. The
-sign-off limit on cells is twice the corrected plan, 80,000. The die area
-goal of at most 5.6 mm² is the 5.33 mm² of the outline at 55% starting
-utilization for the frozen RTL, with 5% left for closure.
+sign-off limits plan twice the corrected size, 80,000 cells, and their size
+check allows up to 120,000. The die area goal of at most 5.6 mm² is the
+5.33 mm² of the outline at 55% starting utilization for the frozen RTL, with
+5% left for closure.
 
 Regions
 ~~~~~~~
@@ -401,7 +402,7 @@ Regions
        rows beside their wire channels, ``inner_map`` and ``inner_tile``
        registers and their delay line at the south end
    * - Row channels
-     - 59.56 um between rows, 40 um above and about 43 um below the stack
+     - 73.36 um between rows, 42.3 um above and 42.9 um below the stack
      - capture registers at the memory data pins, address drivers, column
        select, confirmation match, and in the middle channel (rows 2 and 3)
        the sorter with its output registers at the east end
@@ -755,3 +756,14 @@ a reason from a sign-off report, a review item or a failing test, and the
 coverage check runs in continuous integration with the bench, mutant and
 layout checks.
 
+Release 1.0
+-----------
+
+Release 1.0 is commit deedf0c. Run release_1_0, one ``make signoff`` from a
+clean checkout of that commit with an empty build folder, rebuilt the block
+from its sources, and the sign-off command ended with SIGNOFF PASS (30
+checks passed), as it did again with the release bars; every own check of
+the project passed on the same layout.
+The layout is byte for byte the one of run signoff_closure, whose figures
+this specification quotes. The outline's aspect ratio, 1.67 against about
+1.4 (section Floorplan), is the one target that stays open in this release.

@@ -172,7 +172,8 @@ words fenced at their pins during placement. The check targets are unchanged.
 What limits the ratio
 ---------------------
 
-The stack is 6 x 416.54 = 2,499 um of macro, 87% of the core. At this band
+The stack is 6 x 416.54 = 2,499 um of macro, 85% of the signed-off core
+height and 87% of attempt C's. At this band
 area a ratio of 1.4 needs a core about 2,546 um high, which leaves 46 um for
 five row channels and two margins together, against 362 um in C and 452 um
 signed off. Even with every gap at the 22 um of these margins, which hold a
