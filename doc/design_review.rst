@@ -349,3 +349,91 @@ second review gave the rest.
      - "Later than the latest leaf" could never hold.
      - The target is the latest leaf mean of the first round.
      - Balance log of the routed repair stage.
+
+Review of the ring reset rule
+-----------------------------
+
+Release 1.1 changes what a ring node forwards after its ring reset (Sector
+logic specification, Ring reset). The changed section was reviewed against
+the requirements alone, by working resets released in each cycle of a
+frame, frames of 1 to 12 bytes, neighbouring nodes and a core reset at the
+same time through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 32 23
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - F-1
+     - high
+     - The ring reset clears ``ring_out_frame`` and ``ring_out_data`` at
+       once, along paths of different delay. An assertion close to the edge
+       at which the next node samples byte 7 of a write can leave that node
+       with the frame bit high and some data bits already cleared. It sees
+       eight bytes and executes the write with a wrong last byte, and a
+       fetch reports done.
+     - No change in release 1.1, whose change is limited to the frame rule.
+       The hazard is that of release 1.0, and a synchronized assertion of
+       the ring reset would change the reset structure and the crossings.
+       The integration notes ask the host to assert ``ring_rst_n`` only
+       while no frame passes the node, and the README lists the hazard.
+     - Not covered by a test: the bench asserts the reset a few ns after a
+       falling edge of ring_clk.
+   * - F-2
+     - medium
+     - "Loaded with ``ring_in_frame`` only while the counter is below nine"
+       reads as a load enable, under which ``ring_out_frame`` would stay
+       high across the low cycle after a nine-byte frame and merge it with
+       the next one.
+     - The section says that ``ring_out_frame`` takes ``ring_in_frame``
+       while the counter is below nine and 0 otherwise, which is what the
+       RTL does.
+     - Testbench run ring: frames of 1 to 12 bytes, each followed by a fetch
+       and a readback, with ``ring_out_frame`` checked in every cycle.
+   * - F-3
+     - medium
+     - The interface and the integration notes counted from the rise of
+       ``ring_rst_n``. A rise inside the setup window of an edge moves the
+       release by one edge, and a frame that the notes promised to pass
+       was dropped.
+     - Both count in edges from k and say that k can move by one. The
+       start-up step asks for ``ring_in_frame`` low at each node for the
+       first four edges after the rise, to have no frame dropped.
+     - Testbench run ring_reset_release, which sweeps the hop byte from
+       edge k-8 to k+4 and checks every byte that leaves.
+   * - F-4
+     - low
+     - A frame whose hop byte is sampled at edge k+2 is dropped although a
+       low cycle came before it, since that cycle was sampled in reset. The
+       interface spoke only of frames under way at the release.
+     - The specification and the interface name this case.
+     - Testbench run ring_reset_release, hop byte at k+2.
+   * - F-5
+     - low
+     - A frame of ten or more bytes that meets no reset leaves each node cut
+       to nine bytes, where release 1.0 forwarded all of it.
+     - No change. The cut comes from the byte counter that the rule uses,
+       so no register is added to the routed layout, and no node executes
+       a frame of other than eight bytes in either release. The interface
+       states the cut.
+     - Testbench run ring, frames of 10 to 12 bytes.
+   * - F-6
+     - low
+     - During the synchronizer delay after a core reset asserts, the ring
+       node can still accept a request, although the core is in reset.
+     - No change. The interface defines acceptance by the synchronized ready
+       bit, and a request caught in that window ends with the outcome
+       aborted, as in release 1.0.
+     - Testbench runs resets and reset_transfer.
+
+Checks that held in this review: the synchronizer timing (release at k+1,
+first sample at k+2, earliest forwarded hop byte at k+3), a release before
+the hop byte, at it and in each later byte, frames addressed to this node
+and beyond it, frames of one to nine bytes, back-to-back frames with one
+low cycle, a reset of the previous node that cuts a frame, neighbouring
+nodes released one or two edges apart, a core reset at the same time, and
+the reset length of 320 ns.

@@ -239,11 +239,13 @@ start-up, and also pulses both together and overlapping. A start-up takes
 these steps:
 
 #. Both resets are held low for at least 320 ns with both clocks running.
-#. The host keeps ``ring_in_frame`` low for at least three ring_clk cycles
-   after ``ring_rst_n`` rises at every node, two for the release
-   synchronizer and one for the node to see the line low. A node that has
-   not yet seen it low forwards a frame unchanged, hop count included, and
-   the next node may then execute it.
+#. The host may send frames once ``ring_rst_n`` has risen at every node. A
+   node drops a frame that reaches it before it has sampled
+   ``ring_in_frame`` low after its release, so such a frame never comes
+   back and no node executes it. The host resends a frame that does not
+   come back. No frame is dropped where ``ring_in_frame`` is low at each
+   node for the first four ring_clk edges after that node's ``ring_rst_n``
+   rises, the fourth allowing for a rise inside the setup window of an edge.
 #. Requests are refused until the core's ready bit has passed the ring
    node's synchronizer. The host resends a refused request.
 #. The channel masks, the control register, the window maps and the
@@ -252,8 +254,14 @@ these steps:
 
 After a core reset alone, the control register and the masks are written
 again, and the maps are kept. A ring reset of any node cuts every frame that
-passes it, so the host sends no frame while a node of the chain is in ring
-reset or within three ring_clk cycles of its release.
+passes it, and the node then drops the rest of a frame that is under way
+when it leaves reset. A cut frame reaches the next node short and is not
+executed, and a dropped one is lost whole, so the host resends every frame
+that does not come back. The host asserts ``ring_rst_n`` only while no frame
+passes the node. The reset clears ``ring_out_frame`` and ``ring_out_data``
+at once, not at a ring_clk edge, so an assertion near the edge at which the
+next node samples the last byte of a frame can leave that node with eight
+bytes of which the last is partly cleared, and it would execute them.
 
 In both test modes each reset comes straight from its port, past its
 synchronizer, and the tester holds it inactive.

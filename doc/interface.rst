@@ -103,10 +103,23 @@ its hop count changed and, at the addressed node, its status field (and the
 data bytes of a fetch) written, but it is never executed and the outcome
 does not change. A status of accepted in such a frame has no effect.
 
-After a ring reset a node starts a frame only once it has seen
+A node forwards at most nine bytes of a frame. From the tenth byte on
+``ring_out_frame`` is low, so a frame that runs past nine bytes leaves cut
+to nine, and no node executes it.
+
+After a ring reset a node forwards nothing until it has seen
 ``ring_in_frame`` low. A frame that is already under way when the node
-leaves reset is forwarded with every byte unchanged, the hop count included.
-If that frame is whole, the next node takes it as a frame of its own.
+leaves reset is dropped there: ``ring_out_frame`` stays low for all of its
+bytes, the node does not execute it, and no later node sees any part of it.
+The node leaves reset at the second ring_clk edge after ``ring_rst_n``
+rises and samples the line from the third, or one edge later where the rise
+falls inside the setup window of an edge (Sector logic specification, Ring
+reset). A frame whose hop byte is the first byte sampled is dropped as well,
+because the low cycle before it was sampled in reset. A frame passes when
+``ring_in_frame`` is low at the fourth ring_clk edge after ``ring_rst_n``
+rises and the hop byte comes later. Release 1.0 forwarded a frame under way
+at the release unchanged, hop count included, so the next node could
+execute it.
 
 Commands and status
 ~~~~~~~~~~~~~~~~~~~
@@ -336,7 +349,8 @@ core reset during a ring access                          outcome aborted; the ac
 core reset between the status byte and the frame end     command not performed, outcome aborted
 ring reset during a ring access                          the core finishes the access and sends no acknowledge; the outcome is lost with the ring reset
 ring reset of the previous node during a frame           the frame ends early and is not executed
-frame under way when a node leaves its ring reset        forwarded unchanged, hop count included, and not executed by that node
+frame under way when a node leaves its ring reset        dropped at that node: no byte leaves with ``ring_out_frame`` high and no node executes it
+frame that runs past nine bytes                          cut to nine bytes at the first node, and never executed
 first request after the core reset ends                  performed once the core has seen the request low
 first request after the ring reset ends                  accepted once the acknowledge of any earlier access is low
 ======================================================== =========================================================

@@ -295,6 +295,33 @@ request, status and output registers, so ``ring_out_frame`` and
 the handshake and the read data register are not reset. The core keeps
 running with its configuration.
 
+After a ring reset the node forwards no byte until it has seen
+``ring_in_frame`` low. Its byte counter leaves reset at its saturated value,
+nine, and returns to 0 only at an edge with ``ring_in_frame`` low.
+``ring_out_frame`` takes ``ring_in_frame`` while the counter is below nine,
+and 0 otherwise. A frame that is under way when the node leaves reset is
+therefore dropped at that node. No byte of it leaves with ``ring_out_frame``
+high, the node does not execute it, and no later node sees any part of it.
+``ring_out_data`` still follows the input, which no node reads while
+``ring_out_frame`` is low.
+
+If ``ring_rst_n`` rises in time for ring_clk edge k, the first stage of the
+synchronizer takes the high level at edge k and the node leaves reset at edge
+k+1. A rise inside the setup window of an edge can give either that edge or
+the next as k. Edge k+2 is the first at which the node samples
+``ring_in_frame``, and up to edge k+1 it holds ``ring_out_frame`` low. Every
+byte sampled from edge k+2 on is dropped until the node has sampled
+``ring_in_frame`` low at one of these edges. A frame whose hop byte comes at
+edge k+3 or later, after a low cycle, passes as usual. One whose hop byte
+comes at edge k+2 is dropped even after a low cycle, because that cycle was
+sampled in reset.
+
+The same counter bounds every frame. Bytes 0 to 8 of a frame are forwarded,
+and from byte 9 on ``ring_out_frame`` is low, so a frame that runs past nine
+bytes leaves cut to nine. No node executes a frame of other than eight
+bytes, so this changes no outcome. A frame of at most nine bytes that meets
+no reset passes every node as in release 1.0, cycle for cycle.
+
 Minimum length
 ~~~~~~~~~~~~~~
 
