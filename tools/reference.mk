@@ -1,18 +1,19 @@
-REFERENCE_DIR := $(BUILD)/reference
+REFERENCE_DIR ?= $(BUILD)/reference
 REFERENCE_SKY130 ?= $(LAYOUT)/final.v
 REFERENCE_THREADS ?= 4
 
 RTL_IHP := rtl/ihp/sl_sram_512x32.sv rtl/ihp/sl_clock_gate.sv rtl/ihp/sl_clock_mux.sv rtl/ihp/sl_sync.sv rtl/ihp/sl_reset_sync.sv
-RTL_REFERENCE := rtl/sl_pkg.sv $(RTL_IHP) $(RTL_UNITS) rtl/sector_logic.sv
+RTL_REFERENCE ?= rtl/sl_pkg.sv $(RTL_IHP) $(RTL_UNITS) rtl/sector_logic.sv
 
-REFERENCE_BENCH := tests/reference/reference_tb.sv tests/reference/sky130.f tests/reference/sg13g2.f \
+REFERENCE_TB ?= tests/reference/reference_tb.sv
+REFERENCE_BENCH := $(REFERENCE_TB) tests/reference/sky130.f tests/reference/sg13g2.f \
   tests/reference/sg13g2_clock_to_q.sdf
 # the SG13G2 models have no delays, so the SDF gives their flops the 1 ns clock to output of
 # the sky130 unit-delay models, to keep the gated and free clock branches from racing, and
 # timing checks are off because only the SG13G2 models have them
 REFERENCE_SIM := $(SIM) --threads $(REFERENCE_THREADS) -notimingchecks \
   -sdf typ:reference_tb.u_ihp=tests/reference/sg13g2_clock_to_q.sdf \
-  -f tests/reference/sky130.f -f tests/reference/sg13g2.f rtl/sl_pkg.sv tests/reference/reference_tb.sv \
+  -f tests/reference/sky130.f -f tests/reference/sg13g2.f rtl/sl_pkg.sv $(REFERENCE_TB) \
   --top reference_tb
 
 .PHONY: reference reference_synth reference_bad
