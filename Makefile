@@ -6,8 +6,12 @@ RTL_KIT := rtl/sky130/sl_sram_512x32.sv rtl/sky130/sl_clock_gate.sv rtl/sky130/s
 RTL_UNITS := rtl/sl_hit_capture.sv rtl/sl_coincidence.sv rtl/sl_roi_former.sv rtl/sl_window_lookup.sv rtl/sl_confirm.sv rtl/sl_sorter.sv rtl/sl_config.sv rtl/sl_ring_node.sv rtl/sl_idle_control.sv
 RTL := rtl/sl_pkg.sv $(RTL_KIT) $(RTL_UNITS) rtl/sector_logic.sv
 
+# release 1.1: the functional ECO on the routed layout of release 1.0
+ECO := $(BUILD)/eco
+ECO_LAYOUT := $(ECO)/layout
+
 .PHONY: all
-all: final
+all: final eco-final
 
 include tools/tools.mk
 include flow/flow.mk
@@ -17,6 +21,7 @@ include tools/reference.mk
 include checks.mk
 include bench.mk
 include doc.mk
+include eco/eco.mk
 
 # continuous integration
 SIGNOFF_CONFIG := signoff/sector_logic.toml
@@ -31,12 +36,22 @@ ci-coverage:
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/placed.def --out $(BUILD)/ci/early
 
-# the level from the sources to GDS, the sign-off command and the project's own checks
-.PHONY: signoff
-signoff: final
+# release 1.1: release 1.0 from the sources to GDS, the functional ECO on its
+# routed layout, the sign-off command on the ECO and the project's own checks
+.PHONY: signoff signoff-1.0
+signoff: final eco-final
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+# release 1.0 alone, with its hand-off views in a folder of their own
+RELEASE_1_0_VARS := HANDOFF_SOURCE=$(LAYOUT) HANDOFF=$(BUILD)/handoff_1_0 HANDOFF_BAD=$(BUILD)/handoff_1_0_bad
+
+signoff-1.0: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks $(RELEASE_1_0_VARS) || status=1; \
 	exit $$status
 
 OWN_CHECKS := check-floorplan check-layout equivalence checks reference check-handoff bench-gate bench-two-pass

@@ -1,5 +1,6 @@
-BENCH_DIR := $(BUILD)/bench
-BENCH_FILES := model/sl_model_pkg.sv tb/sl_bench_pkg.sv tb/sector_logic_tb.sv
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_FILES ?= model/sl_model_pkg.sv tb/sl_bench_pkg.sv tb/sector_logic_tb.sv
+BENCH_RTL ?= $(RTL)
 BENCH_LINES := '^test \|^FIGURE\|^BENCH\|^readback of\|crossings accepted'
 
 .PHONY: bench-gate bench-gate-bad bench-two-pass bench-two-pass-bad
@@ -12,9 +13,9 @@ bench_run = $(call simulate,sector_logic_tb,-f $(CELL_MODELS) $(2) $(BENCH_FILES
   test $$status -eq 0 && grep -q '^BENCH PASS$$' $(1) && ! grep -q '^BENCH FAIL' $(1)
 
 # review case R2-2 with the root gate observed
-bench-gate: $(RTL) $(BENCH_FILES) $(CELL_MODELS)
+bench-gate: $(BENCH_RTL) $(BENCH_FILES) $(CELL_MODELS)
 	@mkdir -p $(BENCH_DIR)/gate
-	@$(call bench_run,$(BENCH_DIR)/gate/readback_reset.log,$(RTL),1,+test=readback_reset +seed=10)
+	@$(call bench_run,$(BENCH_DIR)/gate/readback_reset.log,$(BENCH_RTL),1,+test=readback_reset +seed=10)
 
 # the gate check must fail on a busy flag that is high while no access is active
 $(BENCH_DIR)/gate_bad/sl_config.sv: rtl/sl_config.sv
@@ -22,8 +23,8 @@ $(BENCH_DIR)/gate_bad/sl_config.sv: rtl/sl_config.sv
 	sed 's/^\(  assign handshake_busy = request_sync | core_ack | \)active;$$/\1~active;/' $< > $@
 	grep -q '^  assign handshake_busy = request_sync | core_ack | ~active;$$' $@
 
-bench-gate-bad: $(BENCH_DIR)/gate_bad/sl_config.sv $(RTL) $(BENCH_FILES) $(CELL_MODELS)
-	! { $(call bench_run,$(BENCH_DIR)/gate_bad/readback_reset.log,$(filter-out rtl/sl_config.sv,$(RTL)) $<,1,\
+bench-gate-bad: $(BENCH_DIR)/gate_bad/sl_config.sv $(BENCH_RTL) $(BENCH_FILES) $(CELL_MODELS)
+	! { $(call bench_run,$(BENCH_DIR)/gate_bad/readback_reset.log,$(filter-out %/sl_config.sv,$(BENCH_RTL)) $<,1,\
 	  +test=readback_reset +seed=10); }
 	grep -q 'root gate u_core_gate still open' $(BENCH_DIR)/gate_bad/readback_reset.log
 	@echo "bench-gate failed on the busy flag that holds the root gate open, as it must"
@@ -34,12 +35,12 @@ TWO_PASS_LATENCY ?= 16
 TWO_PASS_INTERVAL ?= 2.0
 TWO_PASS_RUNS := workload:1 overrun:4 dropped_strobe:11
 
-bench-two-pass: $(RTL) $(BENCH_FILES) $(CELL_MODELS)
+bench-two-pass: $(BENCH_RTL) $(BENCH_FILES) $(CELL_MODELS)
 	@mkdir -p $(TWO_PASS_DIR)
 	@failed=""; \
 	for run in $(TWO_PASS_RUNS); do \
 	  test=$${run%:*}; seed=$${run#*:}; \
-	  { $(call bench_run,$(TWO_PASS_DIR)/$$test.log,$(RTL),2,+test=$$test +seed=$$seed); } || failed="$$failed $$test"; \
+	  { $(call bench_run,$(TWO_PASS_DIR)/$$test.log,$(BENCH_RTL),2,+test=$$test +seed=$$seed); } || failed="$$failed $$test"; \
 	done; \
 	latency=$$(awk '$$1 == "FIGURE" && $$2 == "latency_cycles" { print $$3 }' $(TWO_PASS_DIR)/workload.log); \
 	interval=$$(awk '$$1 == "FIGURE" && $$2 == "crossing_interval_cycles" { print $$3 }' $(TWO_PASS_DIR)/workload.log); \

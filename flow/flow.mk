@@ -115,9 +115,12 @@ doc/images/placement.png: $(LAYOUT)/placed.def flow/picture.tcl
 	  $(OPENROAD) -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT)/picture.log; exit 1; }
 
+# the picture shows the layout of the current release
+PICTURE_DEF ?= $(ECO_LAYOUT)/final.def
+
 layout-picture: doc/images/layout.png
 
-doc/images/layout.png: $(LAYOUT)/final.def flow/layout_picture.tcl
+doc/images/layout.png: $(PICTURE_DEF) flow/layout_picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ WIDTH=760 VIEWS=$(VIEWS) \
 	  $(OPENROAD) -exit flow/layout_picture.tcl > $(LAYOUT)/layout_picture.log 2>&1 \

@@ -1,5 +1,8 @@
-HANDOFF := $(BUILD)/handoff
-HANDOFF_BAD := $(BUILD)/handoff_bad
+# the views of the current release, from the layout of its functional ECO;
+# HANDOFF_SOURCE=$(LAYOUT) HANDOFF=$(BUILD)/handoff_1_0 gives those of release 1.0
+HANDOFF_SOURCE ?= $(ECO_LAYOUT)
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_BAD ?= $(BUILD)/handoff_bad
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_EXTREMES := max nom min
@@ -7,7 +10,7 @@ HANDOFF_MODES := func shift capture
 HANDOFF_SDC_func := $(FUNC_SDC)
 HANDOFF_SDC_shift := $(SHIFT_SDC)
 HANDOFF_SDC_capture := $(CAPTURE_SDC)
-HANDOFF_ENV := $(LAYOUT_ENV) HANDOFF=$(HANDOFF) THREADS=$(HANDOFF_THREADS)
+HANDOFF_ENV := $(LAYOUT_ENV) LAYOUT=$(HANDOFF_SOURCE) HANDOFF=$(HANDOFF) THREADS=$(HANDOFF_THREADS)
 
 HANDOFF_LAYOUT := $(HANDOFF)/sector_logic.lef $(HANDOFF)/sector_logic.v $(HANDOFF)/sector_logic_pwr.v
 HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF)/sector_logic_%.lib)
@@ -15,21 +18,22 @@ HANDOFF_SPEFS := $(HANDOFF_EXTREMES:%=$(HANDOFF)/sector_logic_%.spef)
 HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF)/sector_logic_%.sdc)
 HANDOFF_VIEWS := $(HANDOFF)/sector_logic.gds $(HANDOFF_LAYOUT) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 HANDOFF_MODEL_SDC := $(HANDOFF)/model_constraints/func.sdc
+HANDOFF_SPEF_SOURCES := $(HANDOFF_EXTREMES:%=$(HANDOFF_SOURCE)/final_%.spef)
 
 .PHONY: handoff check-handoff check-handoff-bad
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
 
-$(HANDOFF)/sector_logic.gds: $(LAYOUT)/final.gds
+$(HANDOFF)/sector_logic.gds: $(HANDOFF_SOURCE)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/sector_logic_%.spef: $(LAYOUT)/final_%.spef
+$(HANDOFF)/sector_logic_%.spef: $(HANDOFF_SOURCE)/final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_LAYOUT) &: $(LAYOUT)/final.odb flow/handoff.tcl flow/settings/kit.tcl flow/settings/finish.tcl
+$(HANDOFF_LAYOUT) &: $(HANDOFF_SOURCE)/final.odb flow/handoff.tcl flow/settings/kit.tcl flow/settings/finish.tcl
 	@mkdir -p $(HANDOFF)
 	$(HANDOFF_ENV) $(PNR) -exit flow/handoff.tcl > $(HANDOFF)/handoff.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/handoff.log; exit 1; }
@@ -41,14 +45,14 @@ $(HANDOFF_MODEL_SDC): $(wildcard constraints/*.sdc)
 	for sdc in $^; do sed '/^[[:space:]]*\(set_driving_cell\|set_load\)[[:space:]]/d' $$sdc > $(@D)/$$(basename $$sdc); done
 	@! grep -n 'set_driving_cell\|set_load' $(@D)/*.sdc
 
-$(HANDOFF)/sector_logic_%.lib: $(LAYOUT)/final.odb $(FINAL_SPEF) $(HANDOFF_MODEL_SDC) flow/handoff_model.tcl \
+$(HANDOFF)/sector_logic_%.lib: $(HANDOFF_SOURCE)/final.odb $(HANDOFF_SPEF_SOURCES) $(HANDOFF_MODEL_SDC) flow/handoff_model.tcl \
     flow/settings/kit.tcl $(SRAM_VIEWS)
 	$(HANDOFF_ENV) CORNER=$* MODEL_SDC=$(HANDOFF_MODEL_SDC) MODEL=$@ $(PNR) -exit flow/handoff_model.tcl \
 	  > $(HANDOFF)/model_$*.log 2>&1 || { tail -20 $(HANDOFF)/model_$*.log; exit 1; }
 	@grep '^corner' $(HANDOFF)/model_$*.log
 
 # constraints of each mode as read after the tree
-$(HANDOFF)/sector_logic_%.sdc: $(LAYOUT)/final.odb $(FINAL_SPEF) $(TIMING_INPUTS) flow/handoff_sdc.tcl $(SRAM_VIEWS)
+$(HANDOFF)/sector_logic_%.sdc: $(HANDOFF_SOURCE)/final.odb $(HANDOFF_SPEF_SOURCES) $(TIMING_INPUTS) flow/handoff_sdc.tcl $(SRAM_VIEWS)
 	@mkdir -p $(@D)
 	$(HANDOFF_ENV) MODE=$* MODE_SDC=$(HANDOFF_SDC_$*) MODE_OUT=$@ $(PNR) -exit flow/handoff_sdc.tcl \
 	  > $(HANDOFF)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF)/sdc_$*.log; exit 1; }
@@ -57,9 +61,9 @@ $(HANDOFF)/sector_logic_%.sdc: $(LAYOUT)/final.odb $(FINAL_SPEF) $(TIMING_INPUTS
 # a copy in another folder is checked as it stands, without building the views
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
 
-check-handoff: $(if $(filter $(HANDOFF),$(HANDOFF_CHECK_DIR)),$(HANDOFF_VIEWS) $(LAYOUT)/final.def) scripts/check_handoff.py
+check-handoff: $(if $(filter $(HANDOFF),$(HANDOFF_CHECK_DIR)),$(HANDOFF_VIEWS) $(HANDOFF_SOURCE)/final.def) scripts/check_handoff.py
 	@echo "views $(HANDOFF_CHECK_DIR)"
-	@$(PYTHON_EXE) scripts/check_handoff.py --dir $(HANDOFF_CHECK_DIR) --def $(LAYOUT)/final.def \
+	@$(PYTHON_EXE) scripts/check_handoff.py --dir $(HANDOFF_CHECK_DIR) --def $(HANDOFF_SOURCE)/final.def \
 	  > $(HANDOFF_CHECK_DIR)/check_handoff.log 2>&1; \
 	  status=$$?; grep '^pass\|^FAIL\|^info\|^handoff check' $(HANDOFF_CHECK_DIR)/check_handoff.log; \
 	  test $$status -eq 0 || grep -q '^handoff check: FAIL' $(HANDOFF_CHECK_DIR)/check_handoff.log \
