@@ -9,9 +9,15 @@ inputs on the south edge. Ports, registers and the ring protocol are given
 in Sector logic interface, and the function and its derivations in Sector
 logic specification.
 
-These notes describe release 1.0, commit deedf0c. Unless a row names another
-source, the figures below come from run signoff_closure on the layout of
-commit 88ac7f6 (the sign-off run and the project's own checks on its
+These notes describe release 1.1, the functional ECO of release 1.0 that
+drops a ring frame under way when a node leaves ring reset (step 2 of the
+start-up sequence). The ECO adds 7 cells in the ring node and moves no pin
+or cell. Its sign-off run, signoff_eco, gave the slack, clock arrival,
+skew and power figures quoted below unchanged but for the last digit of the
+mean ring_clk arrival at ss (1.848 ns), and the outline and pins are held
+by its frozen check, so the figures below hold for both releases. They were
+first measured on release 1.0, commit deedf0c. Unless a row names another source, they come from run
+signoff_closure on the layout of commit 88ac7f6 (the sign-off run and the project's own checks on its
 layout) and from the committed constraints and sign-off configuration. Run
 release_1_0, the ``make signoff`` of release 1.0 from a clean checkout,
 rebuilt that layout byte for byte (the same ``final.def``), and its sign-off

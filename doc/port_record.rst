@@ -187,3 +187,29 @@ threshold register to the confirmation address. ``make reference_bad``
 exchanges bits 11 and 12 of ``cand_first`` in a copy of the reference netlist
 and passes only when the comparison fails on it. Only ``PIVOT_PASSES`` = 1
 was compared, and only functional models were run.
+
+Release 1.1
+-----------
+
+The functional ECO of release 1.1 changes the next state of the ring node's
+frame register only. It substitutes no memory, clock gate or clock buffer,
+adds no register and changes no constraint, so the substitutions and
+constraints above stand for both releases. The reference netlist is
+synthesized again from the patched RTL (``make eco-reference``), and the
+comparison adds a ring run in which the ring reset is released in each
+cycle of a frame, with hop counts 0 and 1. The figures are those of the own
+checks run beside run signoff_eco, on the ECO layout of commit 5912665.
+
+============================================== ==========================
+Figure                                         Result
+============================================== ==========================
+SG13G2 cells (SRAMs included)                  44,271
+Setup slack at 9.98 ns, slow corner (estimate) +1.84 ns
+Core cycles and ring cycles compared           155,163 and 38,712
+Ring run: releases, core and ring cycles       24, 5,126 and 1,279
+Mismatches                                     0
+Release 1.0 sky130 netlist in the ring run     72 mismatches on ``ring_out_frame``
+============================================== ==========================
+
+The last row compares the synthesized netlist of the release 1.0 RTL with
+the reference of the patched RTL, and was run by hand, not by a make target.

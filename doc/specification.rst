@@ -794,3 +794,17 @@ the project passed on the same layout.
 The layout is byte for byte the one of run signoff_closure, whose figures
 this specification quotes. The outline's aspect ratio, 1.67 against about
 1.4 (section Floorplan), is the one target that stays open in this release.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ring reset rule of section Ring reset as a functional
+ECO on the routed layout of release 1.0. The RTL change is the patch
+``eco/ring_frame_drop.patch``, which the build applies to a copy of the
+sources, so the RTL of release 1.0 stays frozen and ``make final`` rebuilds
+its layout byte for byte. The ECO copies the new cone of the frame register
+into that layout, with 7 cells added and no cell of the release moved,
+resized or removed. Run signoff_eco of its own configuration, with the same
+locked limits and a frozen table against the release 1.0 layout, ended
+with SIGNOFF PASS (30 checks passed).
+

@@ -15,3 +15,5 @@ floorplan_c_first,ecdcad3 (work tree),global_route,,,,618,,5057248,,floorplan_at
 floorplan_c,ecdcad3 (work tree),global_route,-0.072,-0.07,0.069,0,,5097884,,floorplan_attempts.rst
 signoff_closure,88ac7f6,signoff,0.631,0.00,0.086,0,0,5230648,86377,signoff_closure.rst
 release_1_0,deedf0c,signoff,0.631,0.00,0.086,0,0,5230648,86377,release_1_0.rst
+eco_first,5912665 (work tree),signoff,0.632,0.00,0.086,0,,5230648,86391,functional_eco.rst
+signoff_eco,5912665,signoff,0.631,0.00,0.086,0,0,5230648,86384,functional_eco.rst

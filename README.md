@@ -8,48 +8,69 @@ candidates 15 core_clk cycles later. It is one flat level, `sector_logic`, on
 sky130_fd_sc_hd with twelve sky130_sram_2kbyte_1rw1r_32x512_8 macros at
 100.2 MHz, and the same RTL is synthesized on IHP SG13G2 as a reference.
 
-<img src="doc/images/layout.png" alt="routed layout of release 1.0" width="300">
+<img src="doc/images/layout.png" alt="routed layout of release 1.1" width="300">
 
-**Release 1.0 is commit deedf0c.** One `make signoff` from a clean checkout
-of that commit, run release_1_0 (runs/release_1_0.rst), rebuilt the block
-from its sources and ended with SIGNOFF PASS (30 checks passed), and every
-own check passed on the same layout, so the full-size routed design is
-**signed off**. A second run of the sign-off command on that build with the
-release bars (`--release`, under which an open sign-off item fails) passed
-as well. One target that the sign-off command does not judge is still open:
-the outline's aspect ratio, listed in signoff/pending under a key of the
-project's own (see below). The RTL is frozen at commit 90f3b86. Commits
-after deedf0c change only documents, run records and the wording of the
-pending list.
+**Release 1.1** is a functional ECO on the routed layout of release 1.0: a
+ring node now drops a frame that is under way when it leaves ring reset, so
+no later node executes it (doc/specification.rst, Ring reset). The RTL and
+layout scripts of release 1.0 are unchanged, and `make final` rebuilds its
+layout byte for byte. The RTL and bench change is the patch
+eco/ring_frame_drop.patch, which make applies to a copy of the sources, and
+`make eco-final` copies the changed cone into the release's routed database
+with every start cell in place (runs/functional_eco.rst). Run signoff_eco
+of the ECO configuration (signoff/sector_logic_eco.toml, the same locked
+limits, a frozen table against the release 1.0 layout and its own goals)
+ended with SIGNOFF PASS (30 checks passed), and every own check passed on
+the ECO layout, so the ECO is **signed off**. The one `make signoff` from a
+clean checkout that makes it a release is recorded in runs/ once run.
+
+**Release 1.0 is commit deedf0c**, signed off in run release_1_0
+(runs/release_1_0.rst) with SIGNOFF PASS (30 checks passed) and its own
+checks. `make signoff-1.0` still runs its sign-off and own checks.
+
+One target that the sign-off command does not judge is open in both
+releases: the outline's aspect ratio, listed in signoff/pending under a key
+of the project's own (see below). The RTL of release 1.0 is frozen at
+commit 90f3b86.
 
 ## Targets and results
 
-Every figure comes from run release_1_0 on commit deedf0c: the sign-off
-command's report (sign-off) or the own check that the row names, both run
-by that `make signoff`. The run rebuilt the layout of run signoff_closure
-(commit 88ac7f6) byte for byte and gave the same figures. The design is one
-level, so the sign-off command's timing is the flat timing of the block.
+Figures of release 1.1 come from run signoff_eco on the ECO layout of
+commit 5912665: the sign-off command's report (sign-off) or the own check
+that the row names, run by `make eco-own-checks` on the same layout. Where
+a figure of release 1.0 (run release_1_0, commit deedf0c) differs, it is
+given beside it. The design is one level, so the sign-off command's timing
+is the flat timing of the block.
 
-| Target | Specification | Result | Source in release_1_0 (deedf0c) | State |
-|---|---|---|---|---|
-| Core clock | 100.2 MHz (9.98 ns) at ss_100C_1v60, 5% OCV, 0.3 ns uncertainty | worst setup slack +0.631 ns at ss (func) | sign-off slack | met |
-| Hold at ss, tt and ff | 50 ps uncertainty | worst hold slack +0.086 ns at ff | sign-off slack | met |
-| Test modes | shift and capture at 40 ns | setup +12.25 ns, hold +0.086 ns at worst | sign-off slack | met |
-| Throughput | one crossing per 2 cycles | bench_crossing_interval_cycles = 2.0 (2.0 at two passes) | sign-off bench; bench-two-pass | met |
-| Latency | at most 16 cycles | bench_latency_cycles = 15 (16 at two passes) | sign-off bench; bench-two-pass | met |
-| Size | planned about 40,000 synthesized cells (corrected from the 80,000 placed instances first estimated; the sign-off limits plan 80,000 and the size check allows up to 120,000) | 39,573 synthesized cells and 10,245 registers (39,542 as the sign-off size check counts them); placed, 62,641 instances without fill, decap and taps, and 23,736 tap cells | synthesis, floorplan and finish logs; sign-off size | met |
-| Outline | about 1.4:1, west edge long, 55% starting utilization; die at most 5.6 mm² | core 1,772 x 2,951 um (1.67:1), die 5.33 mm², 58.8% of the west band; best attempt 1.606 (run floorplan_c of commit ecdcad3, runs/floorplan_attempts.rst) | sign-off placement; check-floorplan | aspect open |
-| Core skew | 0.6 ns over every register and memory clock pin | 0.329 ns at ss, 0.200 ns at tt, 0.153 ns at ff, without derates on the extracted layout | check-skew | met |
-| Clock pin slew | 150 ps at tt | 86 ps | sign-off clocks | met |
-| SRAM input slew | 0.2 ns (project limit; the view ends at 0.04 ns) | 0.159 ns at ss, 0.092 ns at tt, 0.065 ns at ff | check-sram-slew | met |
-| Static IR drop | 3% per rail, SRAMs at 4 mW or more | 0.22% (3.87 mV) on VPWR, 0.18% (3.32 mV) on VGND | sign-off ir | met |
-| Idle power | at most 15% of sustained load | 3.55% at tt on the routed netlist | check-idle | met |
-| Routing | met1 to met4, DRC and LVS clean | 0 router and deck violations, LVS clean, antennas clean | sign-off routing, drc, lvs, antenna | met |
-| Scan | 16 chains within 10% | 16 chains of 640 or 641 flops, shift simulation clean | check-scan | met |
-| IHP reference | cycle-identical outputs | 155,163 core cycles against the routed netlist, 0 mismatches | make reference | met |
-| Equivalence | routed netlist equal to the RTL | proved | make equivalence; sign-off rtl and equiv | met |
-| Mutants | 85% of all, 70% of control | 100% (30 of 30) and 95% (19 of 20) | sign-off mutants | met |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off coverage | met |
+| Target | Specification | Release 1.1 (signoff_eco, 5912665) | Release 1.0 (release_1_0, deedf0c) | Source | State |
+|---|---|---|---|---|---|
+| Core clock | 100.2 MHz (9.98 ns) at ss_100C_1v60, 5% OCV, 0.3 ns uncertainty | worst setup slack +0.631 ns at ss (func) | same | sign-off slack | met |
+| Hold at ss, tt and ff | 50 ps uncertainty | worst hold slack +0.086 ns at ff | same | sign-off slack | met |
+| Test modes | shift and capture at 40 ns | setup +12.248 ns, hold +0.086 ns at worst | setup +12.253 ns | sign-off slack | met |
+| Throughput | one crossing per 2 cycles | bench_crossing_interval_cycles = 2.0 (2.0 at two passes) | same | sign-off bench; bench-two-pass | met |
+| Latency | at most 16 cycles | bench_latency_cycles = 15 (16 at two passes) | same | sign-off bench; bench-two-pass | met |
+| Size | planned about 40,000 synthesized cells (the sign-off limits plan 80,000 and the size check allows up to 120,000) | 39,991 standard cells synthesized from the patched RTL; the layout holds the release's cells and 7 more | 39,561 standard cells | sign-off synth_cells | met |
+| ECO | the cells the change needs and no start cell moved | 7 cells added; 0 removed, resized or moved; 119 nets rerouted | | sign-off frozen and goals | met |
+| Outline | about 1.4:1, west edge long, 55% starting utilization; die at most 5.6 mm² | core 1,772 x 2,951 um (1.67:1), die 5.33 mm², 58.8% of the west band; best attempt 1.606 (run floorplan_c of commit ecdcad3, runs/floorplan_attempts.rst) | same | sign-off placement; check-floorplan | aspect open |
+| Core skew | 0.6 ns over every register and memory clock pin | 0.329 ns at ss, 0.200 ns at tt, 0.153 ns at ff, without derates on the extracted layout | same | check-skew | met |
+| Clock pin slew | 150 ps at tt | 86 ps | same | sign-off clocks | met |
+| SRAM input slew | 0.2 ns (project limit; the view ends at 0.04 ns) | 0.160 ns at ss, 0.092 ns at tt, 0.066 ns at ff | 0.159, 0.092, 0.065 ns | check-sram-slew | met |
+| Static IR drop | 3% per rail, SRAMs at 4 mW or more | 0.22% (3.87 mV) on VPWR | same | sign-off ir | met |
+| Idle power | at most 15% of sustained load | 3.55% at tt on the routed netlist | same | check-idle | met |
+| Routing | met1 to met4, DRC and LVS clean | 0 router and deck violations, LVS clean, antennas clean | same | sign-off routing, drc, lvs, antenna | met |
+| Scan | 16 chains within 10% | 16 chains of 640 or 641 flops, shift simulation clean | same | check-scan | met |
+| IHP reference | cycle-identical outputs | 155,163 core cycles and the ring run of 24 resets against the routed netlist, 0 mismatches | 155,163 core cycles, 0 mismatches | eco-reference; make reference | met |
+| Equivalence | routed netlist equal to the RTL | proved against the patched RTL | proved | eco-equivalence; sign-off rtl and equiv | met |
+| Mutants | 85% of all, 70% of control | 100% (30 of 30) and 95% (19 of 20) | same | sign-off mutants | met |
+| Coverage | 90% lines and branches | 100% and 100% | same | sign-off coverage | met |
+
+The size has one count, the standard cells of the synthesized netlist that
+the sign-off report gives as synth_cells. The synthesis log's FLOW-040
+counts 12 more, the SRAM macros (40,003 for release 1.1, 39,573 for release
+1.0), and the sign-off size check's logic_cells leaves out 16 buffers and 3
+tie cells (39,972 and 39,542). Synthesis of the patched RTL restructured
+logic across the design, so its netlist has 430 cells more than the
+release's, but the routed layout is the release's with 7 cells added.
 
 The full function maps to about 40,000 cells, half the first estimate, and
 the outline, whose height is set by the six-row SRAM stack, is narrower than
@@ -70,7 +91,12 @@ equivalence, four-state simulation after reset, scan shift, core skew, SRAM
 input slew, idle power, hand-off views, the root gate probe, the two-pass
 bench and the IHP comparison. Each own check was seen to fail on a bad
 input. Release 1.0 was built and signed off from a clean checkout (run
-release_1_0).
+release_1_0). For release 1.1: the ring reset rule in the specification,
+interface and integration notes with its review (F-1 to F-6 in the design
+review), the bench run ring_reset_release and the IHP ring run, which fail
+on the release 1.0 RTL and netlist and pass on the patched ones, the
+functional ECO stage, its sign-off configuration and signed-off run
+signoff_eco, and every own check on the ECO layout.
 
 Open (signoff/pending lists the miss with its figure):
 
@@ -99,23 +125,43 @@ Weaknesses known and left:
   and the balance. The balance adds 916 delay cells.
 - The SRAM views are typical only, so every SRAM path at ss and ff is an
   estimate, and the hand-off Liberty models carry no derates.
-- A ring frame under way when a node leaves ring reset passes that node
-  unchanged, so the next node may act on it; the integration notes ask for
-  `ring_in_frame` low for three ring cycles after the release.
+- The ring reset clears `ring_out_frame` and `ring_out_data` at once, not at
+  a ring_clk edge, so an assertion close to the edge at which the next node
+  samples the last byte of a frame can let that node execute it with a
+  partly cleared byte (design review F-1). The integration notes ask the
+  host to assert `ring_rst_n` only while no frame passes the node; no test
+  covers the case.
+- A frame that runs past nine bytes leaves each node cut to nine, where
+  release 1.0 forwarded all of it (design review F-5); no node executes it
+  in either release.
+- The floorplan check judges a starting placement, so for release 1.1 it
+  reads the placement of release 1.0, whose floorplan the sign-off frozen
+  check holds; on a routed layout it counts fill, clock and repair cells as
+  logic in the channels.
+- The bench has one ring node, so the next node's execution of a frame that
+  release 1.0 forwarded is seen only as `ring_out_frame` high, and a read
+  request or fetch under way at the release of the ring reset is not run.
+- The `id` register still reads 0x534C0100 in release 1.1, so a host can't
+  tell the releases apart; the start-up sequence of the integration notes
+  serves both.
 
 ## Use
 
     make synth          # synthesized netlist, build/synth/
     make place          # floorplan and placement, build/layout/
-    make final          # clock tree, routing, repair and balance, GDS: build/layout/final.*
-    make handoff        # GDS, LEF, Liberty at three corners, netlists, SPEF, SDC: build/handoff/
-    make signoff        # all of the above, the sign-off command and the own checks
-    make reference      # IHP netlist beside the routed sky130 netlist
+    make final          # release 1.0: clock tree, routing, repair and balance, GDS: build/layout/final.*
+    make eco-final      # release 1.1: the patch, its synthesis and the ECO on that layout: build/eco/layout/final.*
+    make handoff        # GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of release 1.1: build/handoff/
+    make signoff        # release 1.0 and the ECO, the sign-off command on the ECO and every own check on it
+    make signoff-1.0    # the sign-off command and own checks of release 1.0
+    make reference      # IHP netlist beside the routed sky130 netlist of release 1.0 (eco-reference for 1.1)
     make bench-two-pass # the two-pass build in simulation
     bash .ci/run        # the test command that CI runs
 
 `make handoff` writes the views that chip integration receives into
-`build/handoff/`, from the routed database and its extraction. None of them
+`build/handoff/`, from the routed database of release 1.1 and its
+extraction (`HANDOFF_SOURCE=build/layout HANDOFF=build/handoff_1_0` gives
+those of release 1.0). None of them
 is committed. The integration notes (doc/integration.rst) say how to place
 and connect the block.
 
@@ -135,10 +181,15 @@ CI runs the lock, design, bench, mutant and coverage checks, the two-pass
 and gate-probe benches, synthesis, the layout through detailed routing,
 the balance and GDS, the early sign-off run, the floorplan, layout, skew,
 SRAM slew and hand-off checks and the equivalence check, each with its bad
-case. Sign-off is the installed `signoff` command, configured in
-signoff/sector_logic.toml with the locked limits. In run release_1_0 the
-sign-off command took 37 minutes on this machine, and `make signoff` took
-67 minutes from a clean checkout. The synthesis, layout, simulation and
+case, and for release 1.1 the bench, mutant and coverage checks of the
+patched sources, the new ring run on the release RTL (which must fail), the
+ECO stage with the frozen check and the layout gate, and the equivalence of
+the ECO netlist with the patched RTL and of the release netlist with it
+(which must fail). A clean clone of commit 06d6d2a ran it in 42 minutes: 31
+passed, 0 failed. Sign-off is the installed `signoff` command, configured
+in signoff/sector_logic_eco.toml (release 1.1) and
+signoff/sector_logic.toml (release 1.0) with the locked limits. In run
+signoff_eco the sign-off command took 40 minutes on this machine. The synthesis, layout, simulation and
 equivalence tools, their versions and the steps they run are described in
 tools/README.rst.
 `build/` may be a link to a cache folder; every result is rebuilt from
