@@ -119,6 +119,7 @@ ECO_OWN_CHECK_BAD := check-floorplan-bad check-layout-bad check-xprop-bad check-
   check-sram-slew-bad check-idle-bad check-handoff-bad bench-gate-bad bench-two-pass-bad
 
 eco-own-checks: $(ECO_LAYOUT)/final.gds $(ECO_SOURCES)/applied
+	@mkdir -p $(ECO)/checks
 	@failed=""; \
 	for check in $(ECO_OWN_CHECKS) $(ECO_OWN_CHECK_BAD); do \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
