@@ -9,7 +9,7 @@ inputs on the south edge. Ports, registers and the ring protocol are given
 in Sector logic interface, and the function and its derivations in Sector
 logic specification.
 
-These notes describe release 1.1, the functional ECO of release 1.0 that
+These notes describe release 1.1, commit f8ab2e6, the functional ECO of release 1.0 that
 drops a ring frame under way when a node leaves ring reset (step 2 of the
 start-up sequence). The ECO adds 7 cells in the ring node and moves no pin
 or cell. Its sign-off run, signoff_eco, gave the slack, clock arrival,

@@ -807,4 +807,5 @@ into that layout, with 7 cells added and no cell of the release moved,
 resized or removed. Run signoff_eco of its own configuration, with the same
 locked limits and a frozen table against the release 1.0 layout, ended
 with SIGNOFF PASS (30 checks passed).
-
+Release 1.1 is commit f8ab2e6, built and signed off from a clean checkout
+in run release_1_1.

@@ -17,3 +17,5 @@ signoff_closure,88ac7f6,signoff,0.631,0.00,0.086,0,0,5230648,86377,signoff_closu
 release_1_0,deedf0c,signoff,0.631,0.00,0.086,0,0,5230648,86377,release_1_0.rst
 eco_first,5912665 (work tree),signoff,0.632,0.00,0.086,0,,5230648,86391,functional_eco.rst
 signoff_eco,5912665,signoff,0.631,0.00,0.086,0,0,5230648,86384,functional_eco.rst
+release_1_1_first,e23d095,signoff,0.631,0.00,0.086,0,0,5230648,86384,release_1_1.rst
+release_1_1,f8ab2e6,signoff,0.631,0.00,0.086,0,0,5230648,86384,release_1_1.rst

@@ -10,19 +10,21 @@ sky130_fd_sc_hd with twelve sky130_sram_2kbyte_1rw1r_32x512_8 macros at
 
 <img src="doc/images/layout.png" alt="routed layout of release 1.1" width="300">
 
-**Release 1.1** is a functional ECO on the routed layout of release 1.0: a
-ring node now drops a frame that is under way when it leaves ring reset, so
-no later node executes it (doc/specification.rst, Ring reset). The RTL and
-layout scripts of release 1.0 are unchanged, and `make final` rebuilds its
-layout byte for byte. The RTL and bench change is the patch
-eco/ring_frame_drop.patch, which make applies to a copy of the sources, and
-`make eco-final` copies the changed cone into the release's routed database
-with every start cell in place (runs/functional_eco.rst). Run signoff_eco
-of the ECO configuration (signoff/sector_logic_eco.toml, the same locked
-limits, a frozen table against the release 1.0 layout and its own goals)
-ended with SIGNOFF PASS (30 checks passed), and every own check passed on
-the ECO layout, so the ECO is **signed off**. The one `make signoff` from a
-clean checkout that makes it a release is recorded in runs/ once run.
+**Release 1.1 is commit f8ab2e6**, a functional ECO on the routed layout of
+release 1.0: a ring node now drops a frame that is under way when it leaves
+ring reset, so no later node executes it (doc/specification.rst, Ring
+reset). The RTL and layout scripts of release 1.0 are unchanged. The RTL and
+bench change is the patch eco/ring_frame_drop.patch, which make applies to
+a copy of the sources, and `make eco-final` copies the changed cone into the
+release's routed database with every start cell in place
+(runs/functional_eco.rst). One `make signoff` from a clean checkout of
+f8ab2e6, run release_1_1 (runs/release_1_1.rst), rebuilt the layout of
+release 1.0 byte for byte, applied the ECO and ended with SIGNOFF PASS (31
+checks passed) for the ECO configuration (signoff/sector_logic_eco.toml:
+the same locked limits, a frozen table against the release 1.0 layout and
+its own goals), and every own check passed on the ECO layout, so release
+1.1 is **signed off**. Commits after f8ab2e6 change only documents and run
+records.
 
 **Release 1.0 is commit deedf0c**, signed off in run release_1_0
 (runs/release_1_0.rst) with SIGNOFF PASS (30 checks passed) and its own
@@ -35,14 +37,15 @@ commit 90f3b86.
 
 ## Targets and results
 
-Figures of release 1.1 come from run signoff_eco on the ECO layout of
-commit 5912665: the sign-off command's report (sign-off) or the own check
-that the row names, run by `make eco-own-checks` on the same layout. Where
+Figures of release 1.1 come from run release_1_1 on commit f8ab2e6: the
+sign-off command's report (sign-off) or the own check that the row names,
+both run by that `make signoff`. They equal those of run signoff_eco
+(commit 5912665), whose ECO layout the release run rebuilt byte for byte. Where
 a figure of release 1.0 (run release_1_0, commit deedf0c) differs, it is
 given beside it. The design is one level, so the sign-off command's timing
 is the flat timing of the block.
 
-| Target | Specification | Release 1.1 (signoff_eco, 5912665) | Release 1.0 (release_1_0, deedf0c) | Source | State |
+| Target | Specification | Release 1.1 (release_1_1, f8ab2e6) | Release 1.0 (release_1_0, deedf0c) | Source | State |
 |---|---|---|---|---|---|
 | Core clock | 100.2 MHz (9.98 ns) at ss_100C_1v60, 5% OCV, 0.3 ns uncertainty | worst setup slack +0.631 ns at ss (func) | same | sign-off slack | met |
 | Hold at ss, tt and ff | 50 ps uncertainty | worst hold slack +0.086 ns at ff | same | sign-off slack | met |
@@ -95,8 +98,9 @@ release_1_0). For release 1.1: the ring reset rule in the specification,
 interface and integration notes with its review (F-1 to F-6 in the design
 review), the bench run ring_reset_release and the IHP ring run, which fail
 on the release 1.0 RTL and netlist and pass on the patched ones, the
-functional ECO stage, its sign-off configuration and signed-off run
-signoff_eco, and every own check on the ECO layout.
+functional ECO stage, its sign-off configuration, and release 1.1 built
+and signed off from a clean checkout (run release_1_1), with every own check
+on the ECO layout.
 
 Open (signoff/pending lists the miss with its figure):
 
