@@ -229,16 +229,22 @@ Sector logic specification, Minimum length.
 Reset          Assertion                      Release                       Clock while low
 ============== ============================== ============================= ====================================
 ``core_rst_n`` two-stage synchronizer on      two-stage synchronizer on     core_clk must run, or the core never
-               core_clk, at a core_clk edge   core_clk                      enters reset
-``ring_rst_n`` at once, ``ring_out_*`` low    two-stage synchronizer on     ring_clk must run for the release
-               at once                        ring_clk (two cycles)
+               core_clk, at a core_clk edge   core_clk                      enters reset, and ring_clk, which takes
+                                                                            the ready bit to the ring node
+``ring_rst_n`` two-stage synchronizer on      two-stage synchronizer on     ring_clk must run, or the node never
+               ring_clk, at a ring_clk edge   ring_clk                      enters reset
 ============== ============================== ============================= ====================================
 
 A core reset clears the pipeline, the counters, the channel masks (to 0) and
 the thresholds (to 1 and 8), and keeps the memory contents. The ring keeps
 forwarding frames and refuses requests until the core is out of reset. A
 ring reset clears the ring node's frame state, request, outcome and output
-registers, and the core runs on with its configuration.
+registers, and the core runs on with its configuration. Each domain enters
+reset at the second or third edge of its clock after the fall, and leaves it
+at the second or third edge after the rise (Sector logic specification,
+Core reset and Ring reset). A reset pulse shorter than 320 ns is outside the
+specification: it can be missed altogether, or release a domain before the
+handshakes are cleared.
 
 The two resets need no order. The testbench releases the ring reset first at
 start-up, and also pulses both together and overlapping. A start-up takes
@@ -259,15 +265,20 @@ these steps:
    the maps are loaded.
 
 After a core reset alone, the control register and the masks are written
-again, and the maps are kept. A ring reset of any node cuts every frame that
-passes it, and the node then drops the rest of a frame that is under way
-when it leaves reset. A cut frame reaches the next node short and is not
-executed, and a dropped one is lost whole, so the host resends every frame
-that does not come back. The host asserts ``ring_rst_n`` only while no frame
-passes the node. The reset clears ``ring_out_frame`` and ``ring_out_data``
-at once, not at a ring_clk edge, so an assertion near the edge at which the
-next node samples the last byte of a frame can leave that node with eight
-bytes of which the last is partly cleared, and it would execute them.
+again, and the maps are kept. A ring reset may be asserted at any time,
+also while frames pass the node. The node enters reset at a ring_clk edge,
+and its outputs change only just after an edge, so a frame that passes it
+leaves whole or cut at a byte boundary, and a cut frame reaches the next
+node short and is not executed. The node then drops the rest of a frame
+that is under way when it leaves reset, and a dropped frame is lost whole.
+A frame returns to the host one ring_clk cycle per node after it
+was sent, so the host takes a frame that has not returned within that many
+cycles and nine more as lost, and resends it. A ring reset clears the
+outcome, so a fetch after it returns none, and a write or read that was
+accepted before the reset may or may not have been performed. The host
+sends every access whose fetch returns none again, or confirms a write
+with a read. Release 1.1 cleared the outputs at the moment ``ring_rst_n`` fell,
+and asked the host to assert it only while no frame passed the node.
 
 In both test modes each reset comes straight from its port, past its
 synchronizer, and the tester holds it inactive.

@@ -107,6 +107,23 @@ A node forwards at most nine bytes of a frame. From the tenth byte on
 ``ring_out_frame`` is low, so a frame that runs past nine bytes leaves cut
 to nine, and no node executes it.
 
+A ring reset asserts at a ring_clk edge (Sector logic specification, Ring
+reset). If ``ring_rst_n`` falls in time for edge j, the node works as usual
+up to edge j and enters reset at edge j+1, the second edge after the fall,
+or the third where the fall lies within 10 ns before an edge (the setup
+window, which holds the bounded path from the pin).
+``ring_out_frame`` and ``ring_out_data`` change only just after a ring_clk
+edge, and the next node takes them low from edge j+2 on. A frame whose last
+byte the node samples at edge j or earlier leaves whole. A frame under way
+at edge j+1 leaves cut after the byte sampled at edge j, so the next node
+sees it end early at a byte boundary and does not execute it. A write or
+read to the node is performed if its request rose at or before edge j, may
+be if it rose at edge j+1, and is not if it rose later, and a fetch after
+the reset returns none in each case. ring_clk must run while ``ring_rst_n``
+is low, and a pulse shorter than 320 ns is outside the specification. Release 1.1 cleared the outputs at the
+moment ``ring_rst_n`` fell, so the next node could take a frame bit high
+with a partly cleared byte.
+
 After a ring reset a node forwards nothing until it has seen
 ``ring_in_frame`` low. A frame that is already under way when the node
 leaves reset is dropped there: ``ring_out_frame`` stays low for all of its
@@ -348,7 +365,10 @@ accepted frame that ends early or runs past eight bytes  not performed, outcome 
 core reset during a ring access                          outcome aborted; the access is performed whole or not at all
 core reset between the status byte and the frame end     command not performed, outcome aborted
 ring reset during a ring access                          the core finishes the access and sends no acknowledge; the outcome is lost with the ring reset
-ring reset of the previous node during a frame           the frame ends early and is not executed
+ring reset during a write or read frame to this node     performed if the node raised the request at or before edge j, at which the first stage took the low level; may be performed if at edge j+1; not performed later; a fetch after the reset returns none
+ring reset during a frame that passes the node           whole if its last byte was sampled at edge j or earlier; otherwise cut at a byte boundary and not executed
+ring reset of the previous node during a frame           the frame ends early at a byte boundary and is not executed
+core and ring reset together during a ring access        performed whole or not at all; a fetch after both returns none
 frame under way when a node leaves its ring reset        dropped at that node: no byte leaves with ``ring_out_frame`` high and no node executes it
 frame that runs past nine bytes                          cut to nine bytes at the first node, and never executed
 first request after the core reset ends                  performed once the core has seen the request low

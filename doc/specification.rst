@@ -288,12 +288,66 @@ reset cuts is reported as aborted at the next fetch.
 Ring reset
 ~~~~~~~~~~
 
-``ring_rst_n`` is active low, asserted asynchronously and released through a
-two-stage synchronizer on ring_clk. It clears the ring node's frame state,
-request, status and output registers, so ``ring_out_frame`` and
-``ring_out_data`` are low at once. The command, address and data registers of
-the handshake and the read data register are not reset. The core keeps
-running with its configuration.
+``ring_rst_n`` is active low. From release 1.2 its assertion and its
+release both pass through a two-stage synchronizer on ring_clk, as those of
+the core reset do on core_clk, so the ring domain enters and leaves reset
+just after a ring_clk edge, and every ring output changes only just after a
+ring_clk edge, in reset and out of it. ring_clk must run while
+``ring_rst_n`` is low, or the node never enters reset. The reset clears the
+ring node's frame state, request, outcome and output registers. The command,
+address and data registers of the handshake and the read data register are
+not reset. The core keeps running with its configuration.
+
+The path from the ``ring_rst_n`` pin to the first stage is bounded to 10 ns,
+a quarter of the ring period (``constraints/ring_reset_sync.sdc``). The
+setup window of an edge below is the last 10 ns before it, which holds that
+path and the first stage's setup time. A fall or a rise outside the window
+counts at the first edge after it, and one inside it at that edge or the
+next.
+
+If ``ring_rst_n`` falls in time for ring_clk edge j, the first stage of the
+synchronizer takes the low level at edge j and the second at edge j+1. Just
+after edge j+1 the second stage clears the ring registers through their
+reset pins, so the node enters reset at edge j+1, the second edge after the
+fall. A fall inside the setup window of an edge can give either that edge or
+the next as j, so the entry comes at the second or the third edge after the
+fall. Up to edge j the node works as usual. What the cleared registers take
+at edge j+1 is cleared within that cycle: ``ring_out_frame`` and
+``ring_out_data`` can change just after edge j+1, are low before edge j+2,
+and stay low for the rest of the reset. The recovery check at the reset pins
+of the ring registers times the path from the second stage (in run
+reset_eco it reaches ``ring_out_frame`` 3.75 ns after the edge at ss, with
+38.27 ns of recovery slack, and the worst ring output register has 36.08
+ns), and the clear-to-output delay of those registers adds well under 1 ns. The timing tools leave the clear-to-output arcs out of the path search,
+so the output path through them is covered by the recovery check and the
+bench, not by a port budget. The next node therefore takes this node's
+outputs as usual up to edge j+1 and low from edge j+2 on:
+
+- A frame whose last byte this node samples at edge j or earlier leaves
+  whole, as the node forwards it (hop count decremented, and at the
+  addressed node the status field written).
+- A frame under way at edge j+1 leaves cut after the byte that this node
+  sampled at edge j, at a byte boundary, and no node executes it.
+- A write or read addressed to this node raises its request at the edge
+  after its last byte, at which the node samples ``ring_in_frame`` low. If
+  that edge is j or earlier, the request is high for at least one ring_clk
+  cycle before the reset clears it, and the core performs the access. The
+  reset clears the outcome whether or not the acknowledge came back first
+  (Sector logic interface, Outcome and read data). If that
+  edge is j+1, the request is cleared within the cycle in which it rose, and
+  the core may or may not perform the access. A frame whose last byte comes
+  later is not executed. A fetch after the reset returns none in every case,
+  so the host sends the access again or confirms it with a read.
+
+``ring_rst_n`` must be low for at least the minimum length (Minimum length).
+A shorter pulse is outside this specification. One that spans no edge
+outside its setup window can be missed altogether, and one of a few cycles
+can release the node before the handshakes are cleared.
+
+In release 1.1 the assertion was asynchronous and cleared the outputs at the
+moment ``ring_rst_n`` fell, along paths of different delay, so a next node
+could take a frame bit high with some data bits already cleared (design
+review F-1).
 
 After a ring reset the node forwards no byte until it has seen
 ``ring_in_frame`` low. Its byte counter leaves reset at its saturated value,
@@ -327,17 +381,40 @@ Minimum length
 
 Each reset must be held low for at least eight ring_clk cycles (320 ns).
 
-For the core reset the binding chain is: up to three core_clk cycles (30 ns)
-for the synchronized assertion, then the ready bit must be seen low by the
-two-stage synchronizer in the ring domain, which needs the low level to span
-one ring_clk edge with its setup and one more cycle for the second stage
-(80 ns), and a full ring cycle for the ring node to drop its request and
-record the abort (40 ns). That is 150 ns, and 320 ns leaves over twice that.
+For the core reset the binding chain is: up to four core_clk cycles (40 ns)
+for the synchronized assertion (the path from the pin is bounded to one
+cycle, and the two stages take up to three more), then the ready bit must be
+seen low by the two-stage synchronizer in the ring domain, which needs the
+low level to span one ring_clk edge with its setup and one more cycle for
+the second stage (80 ns), and a full ring cycle for the ring node to drop
+its request and record the abort (40 ns). That is 160 ns, and 320 ns leaves
+twice that. The chain needs ring_clk as well as core_clk, so both clocks
+must run while ``core_rst_n`` is low.
 
-For the ring reset, the core must see the request low through its
-two-stage synchronizer (up to three core_clk cycles, 30 ns) and the next node must see ``ring_out_frame``
-low for at least one ring cycle (40 ns). 320 ns covers both with margin, and
-covers the release synchronizer of either domain (two ring cycles, 80 ns).
+For the ring reset (release 1.2), the domain enters reset at the second or
+third ring_clk edge after the fall and leaves it at the second or third edge
+after the rise (Ring reset). With the same phase at both ends the two delays
+are equal, and a fall or a rise inside a setup window moves one end by an
+edge, so a low time of eight cycles holds the ring domain in reset for at
+least seven full ring_clk cycles (280 ns) and lets the first stage sample
+the low level at least seven times. Within those seven cycles the reset must
+clear two handshakes:
+
+- The request, which the reset clears at its entry. The core sees it low
+  within four core_clk cycles (40 ns, as for the core reset above) and then
+  drops an acknowledge that it had raised. An access that the core took
+  before ends within ten cycles of its start (a memory read takes seven
+  edges from the accept to the end, and waits at most two more for a free
+  edge, Register ring access), and raises no acknowledge once the request
+  is low. The core side is idle within about 100 ns of the entry.
+- The next node, which must see ``ring_out_frame`` low for at least one
+  ring cycle (40 ns) to end a frame cut by the reset.
+
+280 ns covers both with margin. After the release the acknowledge and ready
+synchronizers of the ring node, which the reset cleared, refill through both
+stages (two ring cycles, 80 ns), and the node refuses requests until the
+ready bit has passed, so no request meets an acknowledge left from before
+the reset. Each release synchronizer needs two cycles of its own clock.
 
 Test mode
 ~~~~~~~~~
@@ -751,14 +828,18 @@ Wrapper            sky130                                     SG13G2
 ``sl_clock_mux``   sky130_fd_sc_hd__mux2_4                    sg13g2_mux2_2
 ``sl_sync``        sky130_fd_sc_hd__dfrtp_1                   sg13g2_dfrbpq_1
 ``sl_reset_sync``  sky130_fd_sc_hd__dfxtp_1 (core reset),     sg13g2_dfrbpq_1, sg13g2_mux2_2
-                   sky130_fd_sc_hd__dfrtp_1 (ring reset),
+                   sky130_fd_sc_hd__dfrtp_1 with its reset
+                   pin tied off (ring reset),
                    sky130_fd_sc_hd__mux2_4
 ================== ========================================== ===============================
 
 In ``sl_sram_512x32`` port 0 is on port A of the SG13G2 macro and port 1 on
 port B, with A_DLY and B_DLY tied high. Port A writes whole words and port B
-only reads. SG13G2 has no flip-flop without a reset pin, so the core reset
-synchronizer, which samples the reset as data, ties that pin inactive.
+only reads. SG13G2 has no flip-flop without a reset pin, so both reset
+synchronizers, which sample the reset as data, tie that pin inactive. The
+sky130 ring reset synchronizer does the same with the reset flip-flops of
+release 1.1, which the metal-only change of release 1.2 rewired (parameter
+``TIED_RESET_PINS``), so both kits now build the same structure.
 
 The SG13G2 macro returns read data within the cycle and the sky130 macro
 after the falling edge. Both are captured at the next rising edge, so the two
@@ -809,3 +890,31 @@ locked limits and a frozen table against the release 1.0 layout, ended
 with SIGNOFF PASS (30 checks passed).
 Release 1.1 is commit f8ab2e6, built and signed off from a clean checkout
 in run release_1_1.
+
+Release 1.2
+-----------
+
+Release 1.2 makes the ring reset assert at a ring_clk edge (section Ring
+reset), which closes design review F-1. The RTL change is the patch
+``eco/ring_reset_sync.patch``, applied after the patch of release 1.1 to a
+copy of the sources, so the sources and layout scripts of releases 1.0 and
+1.1 are unchanged and rebuild their layouts byte for byte. The change is
+metal-only: the two flip-flops and the tie cell of the ring reset
+synchronizer in the routed layout of release 1.1 are rewired, so that the
+first flip-flop samples ``ring_rst_n`` and the tie cell holds both reset
+pins. No cell is added, removed, moved or resized, fill and decap
+included. Three nets change their pins and are rerouted on met1 and met2,
+and the masks li1, mcon, met1, via and met2 change, while via2 to met5 are
+those of release 1.1. The functional constraints of the release
+(``constraints/func_release_1_2.sdc``) bound the ring reset to 10 ns at the
+synchronizer's first stage. The sign-off configuration
+``signoff/sector_logic_reset_eco.toml`` holds the layout of release 1.1 as
+its frozen start.
+
+The ``id`` register still reads 0x534C0100. Its value is folded into the
+gates of the read multiplexer, so a higher revision needs the select of
+``id`` in the read logic of a bit that now reads 0, and that takes a gate
+input that no cell of the layout has free. No input of that logic is tied
+to a constant: the 76 tie cells of the layout drive only flip-flop data
+pins and antenna diodes. Wiring alone could only clear the revision bit,
+which would read as release 0.
