@@ -10,8 +10,13 @@ RTL := rtl/sl_pkg.sv $(RTL_KIT) $(RTL_UNITS) rtl/sector_logic.sv
 ECO := $(BUILD)/eco
 ECO_LAYOUT := $(ECO)/layout
 
+# release 1.2: the ring reset synchronizer rewired on the routed layout of release 1.1
+RESET_ECO := $(BUILD)/reset_eco
+RESET_ECO_LAYOUT := $(RESET_ECO)/layout
+RESET_ECO_FUNC_SDC := constraints/func_release_1_2.sdc
+
 .PHONY: all
-all: final eco-final
+all: final eco-final reset-eco-final
 
 include tools/tools.mk
 include flow/flow.mk
@@ -22,6 +27,7 @@ include checks.mk
 include bench.mk
 include doc.mk
 include eco/eco.mk
+include eco/reset_eco.mk
 
 # continuous integration
 SIGNOFF_CONFIG := signoff/sector_logic.toml
@@ -36,17 +42,29 @@ ci-coverage:
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/placed.def --out $(BUILD)/ci/early
 
-# release 1.1: release 1.0 from the sources to GDS, the functional ECO on its
-# routed layout, the sign-off command on the ECO and the project's own checks
-.PHONY: signoff signoff-1.0
-signoff: final eco-final
+# release 1.2: release 1.0 from the sources to GDS, the functional ECO of
+# release 1.1 on its routed layout and the metal-only change on that, the
+# sign-off command on the last and the project's own checks
+.PHONY: signoff signoff-1.1 signoff-1.0
+signoff: final eco-final reset-eco-final
+	@status=0; \
+	signoff run $(RESET_ECO_SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory reset-eco-own-checks || status=1; \
+	exit $$status
+
+# release 1.1 alone, with its hand-off views in a folder of their own
+RELEASE_1_1_VARS := HANDOFF_SOURCE=$(ECO_LAYOUT) HANDOFF_SDC_func=$(FUNC_SDC) HANDOFF=$(BUILD)/handoff_1_1 \
+  HANDOFF_BAD=$(BUILD)/handoff_1_1_bad
+
+signoff-1.1: final eco-final
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks $(RELEASE_1_1_VARS) || status=1; \
 	exit $$status
 
 # release 1.0 alone, with its hand-off views in a folder of their own
-RELEASE_1_0_VARS := HANDOFF_SOURCE=$(LAYOUT) HANDOFF=$(BUILD)/handoff_1_0 HANDOFF_BAD=$(BUILD)/handoff_1_0_bad
+RELEASE_1_0_VARS := HANDOFF_SOURCE=$(LAYOUT) HANDOFF_SDC_func=$(FUNC_SDC) HANDOFF=$(BUILD)/handoff_1_0 \
+  HANDOFF_BAD=$(BUILD)/handoff_1_0_bad
 
 signoff-1.0: final
 	@status=0; \

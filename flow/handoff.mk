@@ -1,13 +1,14 @@
-# the views of the current release, from the layout of its functional ECO;
-# HANDOFF_SOURCE=$(LAYOUT) HANDOFF=$(BUILD)/handoff_1_0 gives those of release 1.0
-HANDOFF_SOURCE ?= $(ECO_LAYOUT)
+# the views of the current release, from the layout of its metal-only change;
+# HANDOFF_SOURCE=$(LAYOUT) HANDOFF_SDC_func=$(FUNC_SDC) HANDOFF=$(BUILD)/handoff_1_0 gives those
+# of release 1.0, and HANDOFF_SOURCE=$(ECO_LAYOUT) with the same constraints those of release 1.1
+HANDOFF_SOURCE ?= $(RESET_ECO_LAYOUT)
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_BAD ?= $(BUILD)/handoff_bad
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_EXTREMES := max nom min
 HANDOFF_MODES := func shift capture
-HANDOFF_SDC_func := $(FUNC_SDC)
+HANDOFF_SDC_func ?= $(RESET_ECO_FUNC_SDC)
 HANDOFF_SDC_shift := $(SHIFT_SDC)
 HANDOFF_SDC_capture := $(CAPTURE_SDC)
 HANDOFF_ENV := $(LAYOUT_ENV) LAYOUT=$(HANDOFF_SOURCE) HANDOFF=$(HANDOFF) THREADS=$(HANDOFF_THREADS)
@@ -52,7 +53,8 @@ $(HANDOFF)/sector_logic_%.lib: $(HANDOFF_SOURCE)/final.odb $(HANDOFF_SPEF_SOURCE
 	@grep '^corner' $(HANDOFF)/model_$*.log
 
 # constraints of each mode as read after the tree
-$(HANDOFF)/sector_logic_%.sdc: $(HANDOFF_SOURCE)/final.odb $(HANDOFF_SPEF_SOURCES) $(TIMING_INPUTS) flow/handoff_sdc.tcl $(SRAM_VIEWS)
+$(HANDOFF)/sector_logic_%.sdc: $(HANDOFF_SOURCE)/final.odb $(HANDOFF_SPEF_SOURCES) $(TIMING_INPUTS) $(HANDOFF_SDC_func) \
+    flow/handoff_sdc.tcl $(SRAM_VIEWS)
 	@mkdir -p $(@D)
 	$(HANDOFF_ENV) MODE=$* MODE_SDC=$(HANDOFF_SDC_$*) MODE_OUT=$@ $(PNR) -exit flow/handoff_sdc.tcl \
 	  > $(HANDOFF)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF)/sdc_$*.log; exit 1; }
