@@ -52,7 +52,7 @@ $(RESET_ECO_LAYOUT)/eco.odb $(RESET_ECO_LAYOUT)/eco.def &: $(ECO_LAYOUT)/final.d
 	  --out $(RESET_ECO_LAYOUT)/eco_spliced.def
 	ECO_LAYOUT=$(RESET_ECO_LAYOUT) VIEWS=$(VIEWS) $(PNR) -exit flow/reset_eco_db.tcl \
 	  > $(RESET_ECO_LAYOUT)/reset_eco_db.log 2>&1 || { tail -20 $(RESET_ECO_LAYOUT)/reset_eco_db.log; exit 1; }
-	@grep '^pin' $(RESET_ECO_LAYOUT)/reset_eco_db.log
+	@grep '^pin\|^locked' $(RESET_ECO_LAYOUT)/reset_eco_db.log
 
 reset-eco-final: $(RESET_ECO_LAYOUT)/final.gds
 
@@ -131,7 +131,7 @@ RESET_ECO_CHECK_VARS := SIGNOFF_CONFIG=$(RESET_ECO_SIGNOFF_CONFIG) CHECKS=$(RESE
   LAYOUT_DEF=$(RESET_ECO_LAYOUT)/final.def FLOORPLAN_LOG=$(RESET_ECO)/checks/check_floorplan.log \
   LAYOUT_ENV="$(RESET_ECO_LAYOUT_ENV)" CHECK_LAYOUT_DB=$(RESET_ECO_LAYOUT)/final.odb \
   CHECK_LAYOUT_DIR=$(RESET_ECO)/checks/layout CHECK_LAYOUT_BAD=$(RESET_ECO)/checks/layout_bad \
-  CHECK_LAYOUT_DRC=final_drc.rpt XPROP_NETLIST=$(RESET_ECO_LAYOUT)/final.v \
+  CHECK_LAYOUT_DRC=final_drc.rpt XPROP_NETLIST=$(RESET_ECO_LAYOUT)/final.v XPROP_PLUSARGS=+ring_settle_edges=2 \
   SKEW_EXTRACTION=$(RESET_ECO_LAYOUT)/final_extraction.sha256 \
   SRAM_SLEW_EXTRACTION=$(RESET_ECO_LAYOUT)/final_extraction.sha256 \
   IDLE_DESIGN=$(RESET_ECO_LAYOUT)/final.v IDLE_SPEF=$(RESET_ECO_LAYOUT)/final_nom.spef
