@@ -11,11 +11,12 @@ checks: check-xprop check-scan check-skew check-sram-slew check-idle
 # four-state simulation from reset
 XPROP_NETLIST ?= $(LAYOUT)/final.v
 XPROP_DIR ?= $(CHECKS)/xprop
+XPROP_PLUSARGS ?=
 
 check-xprop: $(XPROP_NETLIST) scripts/xprop_tb.sv $(CELL_MODELS)
 	@mkdir -p $(XPROP_DIR)
 	@echo "netlist $(XPROP_NETLIST)"
-	$(call simulate,xprop_tb,-f $(CELL_MODELS) $(XPROP_NETLIST) scripts/xprop_tb.sv) > $(XPROP_DIR)/xprop.log 2>&1; \
+	$(call simulate,xprop_tb,-f $(CELL_MODELS) $(XPROP_NETLIST) scripts/xprop_tb.sv $(XPROP_PLUSARGS)) > $(XPROP_DIR)/xprop.log 2>&1; \
 	  status=$$?; grep -h '^FIGURE\|^xprop:\| ns, core cycle ' $(XPROP_DIR)/xprop.log; \
 	  test $$status -eq 0 && grep -q '^xprop: PASS' $(XPROP_DIR)/xprop.log
 

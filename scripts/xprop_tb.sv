@@ -45,6 +45,18 @@ module xprop_tb;
     forever #RING_HALF ring_clk = ~ring_clk;
   end
 
+  // a ring reset that asserts at a ring_clk edge (release 1.2) clears the ring
+  // outputs just after the second edge, so +ring_settle_edges=2 judges them
+  // from the first core cycle that ends after that edge
+  int  ring_settle_edges = 0;
+  int  ring_edges = 0;
+
+  initial
+    void'($value$plusargs("ring_settle_edges=%d", ring_settle_edges));
+
+  always @(posedge ring_clk)
+    ring_edges++;
+
   int  core_cycle = 0;
   int  checked = 0;
   int  unknown_cycles = 0;
@@ -74,7 +86,8 @@ module xprop_tb;
       checked++;
       if (released)
         cycles_after_release++;
-      if ($isunknown({cand_strobe, cand_first, cand_second, ring_out_frame, ring_out_data})) begin
+      if ($isunknown({cand_strobe, cand_first, cand_second})
+          || (ring_edges >= ring_settle_edges && $isunknown({ring_out_frame, ring_out_data}))) begin
         unknown_cycles++;
         if (unknown_cycles <= MAX_REPORTS)
           $display("%0.2f ns, core cycle %0d: cand_strobe %b cand_first %h cand_second %h ring_out_frame %b ring_out_data %h",
