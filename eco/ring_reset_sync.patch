@@ -84,7 +84,7 @@ index 6056d3d..bad3828 100644
      );
    end
 diff --git a/tb/sector_logic_tb.sv b/tb/sector_logic_tb.sv
-index c64d2ab..9523c60 100644
+index c64d2ab..e9223b9 100644
 --- a/tb/sector_logic_tb.sv
 +++ b/tb/sector_logic_tb.sv
 @@ -196,24 +196,33 @@ module sector_logic_tb #(
@@ -145,7 +145,7 @@ index c64d2ab..9523c60 100644
        if (ring_out_frame !== 1'b0 || ring_out_data !== 8'd0)
          fail("ring outputs not low during the ring reset");
      end else if (ring_out_frame !== ring_frame_expected)
-@@ -232,6 +241,64 @@ module sector_logic_tb #(
+@@ -232,6 +241,73 @@ module sector_logic_tb #(
             "ring_out_frame high for a byte that the node drops");
    end
  
@@ -159,8 +159,17 @@ index c64d2ab..9523c60 100644
 +  localparam real RING_PERIOD_NS = 40.0;
 +  localparam real RING_OUTPUT_WINDOW_NS = 2.0;
 +
++  // unknown values at power-up, before the reset first reaches the ring
++  // registers, resolve along the clock tree of a netlist and are not judged
++  bit ring_reset_taken = 1'b0;
++
++  always @(posedge ring_domain_clk)
++    if (ring_node_in_reset())
++      ring_reset_taken <= 1'b1;
++
 +  always @(ring_out_frame or ring_out_data)
-+    if (test_mode === 1'b0 && $realtime > ring_phase + 20ns) begin
++    if (test_mode === 1'b0 && $realtime > ring_phase + 20ns && ring_reset_taken
++        && !$isunknown({ring_out_frame, ring_out_data})) begin
 +      longint since_ps = longint'(($realtime - ring_phase - 20ns) / 1ps);
 +      real phase_ns = real'(since_ps % longint'(RING_PERIOD_NS * 1000.0)) / 1000.0;
 +      if (phase_ns > RING_OUTPUT_WINDOW_NS)
@@ -210,7 +219,7 @@ index c64d2ab..9523c60 100644
    // In test mode the ring registers take their inputs at the rising edge of
    // core_clk. The falling-edge check above can't tell the two edges apart, so
    // the outputs are checked again early in the high phase.
-@@ -618,13 +685,16 @@ module sector_logic_tb #(
+@@ -618,13 +694,16 @@ module sector_logic_tb #(
      settle_cycle = core_cycle + 6;
    endfunction
  
@@ -230,7 +239,7 @@ index c64d2ab..9523c60 100644
        end
      join_none
    endtask
-@@ -1156,6 +1226,14 @@ module sector_logic_tb #(
+@@ -1156,6 +1235,14 @@ module sector_logic_tb #(
    endtask
  
    // a reset in each ring cycle of a write and its handshake
@@ -245,7 +254,7 @@ index c64d2ab..9523c60 100644
    task automatic cut_write(bit core, int at);
      logic [15:0] address = spare_address();
      logic [7:0] bytes [$];
-@@ -1214,8 +1292,10 @@ module sector_logic_tb #(
+@@ -1214,8 +1301,10 @@ module sector_logic_tb #(
      ring_read_raw(address, data);
      if (core && status == STATUS_ACCEPTED && outcome == STATUS_DONE && data !== value)
        fail($sformatf("%s: outcome done but the word reads %08h, written %08h", what, data, value));
@@ -257,7 +266,7 @@ index c64d2ab..9523c60 100644
      else if (data !== old && data !== value)
        fail($sformatf("%s: the word reads %08h, neither %08h nor %08h", what, data, old, value));
      $display("%s: %s%s", what, core ? (status == STATUS_ACCEPTED ? "accepted, " : "refused, ") : "",
-@@ -1373,7 +1453,7 @@ module sector_logic_tb #(
+@@ -1373,7 +1462,7 @@ module sector_logic_tb #(
  
    // review case R2-2: a ring reset in each ring cycle of a map readback, with the strobe stopped
    localparam int RESET_RING_CYCLES = 8;
@@ -266,7 +275,7 @@ index c64d2ab..9523c60 100644
  
    // The root gate counts as closed after four core cycles with no gated edge
    // and its enable low. An access left under the closed gate would never end,
-@@ -1511,13 +1591,15 @@ module sector_logic_tb #(
+@@ -1511,13 +1600,15 @@ module sector_logic_tb #(
        ring_write(words[i], random.word(), 1'b1);
  
      // One reset in each ring cycle, until two after the first in which the
@@ -287,7 +296,7 @@ index c64d2ab..9523c60 100644
        if (completed && first_completed < 0)
          first_completed = at;
        if (!completed && first_completed >= 0)
-@@ -1657,6 +1739,119 @@ module sector_logic_tb #(
+@@ -1657,6 +1748,119 @@ module sector_logic_tb #(
      end
    endtask
  
@@ -407,7 +416,7 @@ index c64d2ab..9523c60 100644
    // coincidence sweep
    function automatic void place_wire_hit(inout crossing_t crossing, input int layer, input int channel);
      if (channel < 0 || channel >= WIRE_CHANNELS)
-@@ -1870,6 +2065,7 @@ module sector_logic_tb #(
+@@ -1870,6 +2074,7 @@ module sector_logic_tb #(
        "readback_reset": run_readback_reset();
        "dropped_strobe": run_dropped_strobe();
        "ring_reset_release": run_ring_reset_release();
