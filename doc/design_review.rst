@@ -376,13 +376,19 @@ same time through it.
        with the frame bit high and some data bits already cleared. It sees
        eight bytes and executes the write with a wrong last byte, and a
        fetch reports done.
-     - No change in release 1.1, whose change is limited to the frame rule.
-       The hazard is that of release 1.0, and a synchronized assertion of
-       the ring reset would change the reset structure and the crossings.
-       The integration notes ask the host to assert ``ring_rst_n`` only
-       while no frame passes the node, and the README lists the hazard.
-     - Not covered by a test: the bench asserts the reset a few ns after a
-       falling edge of ring_clk.
+     - Closed in release 1.2. The ring reset asserts through its two-stage
+       synchronizer at a ring_clk edge, as the core reset does, so the ring
+       outputs change only just after an edge and a frame leaves whole or
+       cut at a byte boundary (Sector logic specification, Ring reset). The
+       change rewires the synchronizer's cells in the routed layout of
+       release 1.1, with no cell added or moved. Release 1.1 kept the
+       hazard of release 1.0 and asked the host to assert ``ring_rst_n``
+       only while no frame passed the node.
+     - Testbench run ring_reset_assert: the reset asserted 17.5 ns after,
+       0.3 ns before and 0.2 ns after the edge of each byte of a write to
+       this node and of a frame beyond it. It fails on the release 1.1 RTL
+       (outputs changing 18.5 ns after an edge) and passes on release 1.2.
+       The IHP ring run adds eight such assertions.
    * - F-2
      - medium
      - "Loaded with ``ring_in_frame`` only while the counter is below nine"
@@ -437,3 +443,125 @@ and beyond it, frames of one to nine bytes, back-to-back frames with one
 low cycle, a reset of the previous node that cuts a frame, neighbouring
 nodes released one or two edges apart, a core reset at the same time, and
 the reset length of 320 ns.
+
+Review of the synchronized ring reset
+-------------------------------------
+
+Release 1.2 makes the ring reset assert at a ring_clk edge. The changed
+sections of the specification (Ring reset, Minimum length and the wrapper
+table), the interface (the ring reset paragraph and Where requests meet),
+the integration notes (Resets) and the new constraint were reviewed against
+the requirements alone, by working the reset through at three phases of the
+ring_clk period, in each byte of a write to the node and of a frame beyond
+it, during the core handshake, with a core reset, with ring_clk stopped,
+with short pulses and with neighbouring nodes reset one or two edges apart.
+The rows give the state after the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 32 23
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R12-1
+     - high
+     - The integration notes asked the host to confirm only a write that
+       did not come back. A write whose last byte the node samples at edge
+       j-1 or j comes back whole and is performed, or may be, while a
+       later fetch cannot report it.
+     - The documents state that a ring reset clears the outcome, so a fetch
+       after it returns none, and the host sends every access whose fetch
+       returns none again or confirms a write with a read. The interface
+       table gives the outcome for each request edge.
+     - Testbench run ring_reset_assert, which fetches after every reset and
+       expects none, and checks the register against the request edge.
+   * - R12-2
+     - medium
+     - The path from ``ring_rst_n`` to the first stage was bounded to a
+       whole ring period, so a rise or a fall could count one edge later
+       than the documents said, and a frame that the start-up step promised
+       to pass could be dropped. The core reset's assertion was given as
+       three core_clk cycles, without the pin's one-cycle bound.
+     - The path is bounded to 10 ns (``constraints/ring_reset_sync.sdc``),
+       and the setup window is defined as the last 10 ns before an edge,
+       which holds that path. The core reset's assertion is counted as four
+       cycles, and the minimum length derivation redone.
+     - Sign-off slack of the release 1.2 configuration. The path takes
+       1.33 ns at ss (run reset_eco).
+   * - R12-3
+     - medium
+     - The specification said that the path from the second stage through
+       the reset pins to ``ring_out_*`` is timed as an output path. The
+       timing tools leave clear-to-output arcs out of the path search, so
+       it is not.
+     - The specification now says that the recovery check times the path to
+       the reset pins and that the clear-to-output delay of the registers
+       adds under 1 ns, and gives the figures.
+     - Sign-off recovery slack. The bench checks on RTL with unit-delay
+       cell models that the outputs change within 2 ns of an edge. No run
+       times the clear-to-output arc itself.
+   * - R12-4
+     - medium
+     - Where requests meet had no row for a core reset and a ring reset
+       together during a ring access.
+     - Row added: the access is performed whole or not at all, and a fetch
+       after both returns none.
+     - Not covered by a test: run resets pulses both resets while the ring
+       is idle.
+   * - R12-5
+     - medium
+     - The minimum length derivation gave no bound for an access in
+       progress, counted the refill of the ready bit, which comes after the
+       release, and said that either release synchronizer needs two ring
+       cycles.
+     - The derivation bounds an access by ten core_clk cycles (seven edges
+       of a memory read and two for a free edge), moves the refill to the
+       release, and gives each release synchronizer two cycles of its own
+       clock.
+     - Testbench run ring_reset_assert holds each reset for exactly 320 ns,
+       also during the handshake of a write.
+   * - R12-6
+     - medium
+     - A reset pulse shorter than 320 ns had no defined outcome. With the
+       synchronized assertion a pulse within one setup window can be missed
+       altogether.
+     - The specification and the integration notes state that such a pulse
+       is outside the specification and what it can do.
+     - No test: the bench holds every reset for at least 320 ns.
+   * - R12-7
+     - medium
+     - The reset table asked only for core_clk during a core reset, but the
+       ready bit reaches the ring node on ring_clk, and with ring_clk
+       stopped a request cut by the core reset is never withdrawn.
+     - The table and the specification ask for both clocks during a core
+       reset.
+     - No test: the bench keeps both clocks running.
+   * - R12-8
+     - low
+     - Wording disagreed: the acknowledge "dropped" against "not sent", the
+       request edge named "where it took the reset", "whole and unchanged"
+       for a frame whose hop count changes, "status" against "outcome", and
+       "its registers" for the cleared registers only.
+     - Each wording is corrected.
+     - Document change only.
+   * - R12-9
+     - low
+     - The integration notes asked the host to resend a frame that does not
+       come back, with no time after which a frame counts as lost.
+     - The notes give it: one ring_clk cycle per node and nine more.
+     - Document change only.
+
+Checks that held in this review: entry at the second edge after a fall far
+from an edge or just after one, and at the second or third inside a setup
+window, with the next node taking low outputs from edge j+2; a frame whose
+last byte is sampled at edge j or earlier leaving whole; later frames
+reaching the next node short and not executed; a reset in the low cycle
+after a frame leaving that frame whole; the runt request at edge j+1 into a
+two-stage synchronizer, with either outcome documented; the release timing
+of release 1.1 (first sample at k+2, a hop byte at k+3 after a low cycle
+passing); eight cycles giving at least seven low samples and 280 ns in
+reset; the core reset chain under half of 320 ns; the hold of the next node
+at edge j+1; and neighbouring nodes reset one or two edges apart.

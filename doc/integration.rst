@@ -251,6 +251,9 @@ start-up, and also pulses both together and overlapping. A start-up takes
 these steps:
 
 #. Both resets are held low for at least 320 ns with both clocks running.
+   ``ring_out_frame`` and ``ring_out_data`` are unknown at power-up until
+   the second ring_clk edge with ``ring_rst_n`` low, and every node is in
+   ring reset by then, so no node takes them as a frame.
 #. The host may send frames once ``ring_rst_n`` has risen at every node. A
    node drops a frame that reaches it before it has sampled
    ``ring_in_frame`` low after its release, so such a frame never comes

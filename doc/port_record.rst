@@ -52,9 +52,16 @@ Cells and memories
      - The core reset is sampled as data. SG13G2 has no flip-flop without a
        reset pin.
    * - ``sl_reset_sync``, ring
-     - sg13g2_dfrbpq_1, D tied high by sg13g2_tiehi
-     - sky130_fd_sc_hd__dfrtp_1, D tied high by sky130_fd_sc_hd__conb_1
-     - Asynchronous assertion, synchronized release.
+     - sg13g2_dfrbpq_1, reset pin tied high by sg13g2_tiehi (releases 1.0
+       and 1.1: D tied high)
+     - sky130_fd_sc_hd__dfrtp_1, reset pin tied high by
+       sky130_fd_sc_hd__conb_1 (releases 1.0 and 1.1: D tied high)
+     - From release 1.2 the ring reset is sampled as data, as the core reset
+       is, and both kits tie the reset pins. The sky130 form keeps the reset
+       flip-flops and tie cell of the routed layout under their block name
+       ``g_async_assert`` (parameter ``TIED_RESET_PINS``), while SG13G2 uses
+       its synchronous-assertion form ``g_sync_assert``, so register names
+       differ between the kits in this block only.
    * - Reset bypass
      - sg13g2_mux2_2
      - sky130_fd_sc_hd__mux2_4

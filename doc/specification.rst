@@ -339,6 +339,11 @@ outputs as usual up to edge j+1 and low from edge j+2 on:
   later is not executed. A fetch after the reset returns none in every case,
   so the host sends the access again or confirms it with a read.
 
+At power-up the ring registers are unknown until the reset reaches them, so
+``ring_out_frame`` and ``ring_out_data`` are defined only from just after
+the second ring_clk edge at which ``ring_rst_n`` is low. The next node must
+therefore be held in its own ring reset, or ignore this node, for that long.
+
 ``ring_rst_n`` must be low for at least the minimum length (Minimum length).
 A shorter pulse is outside this specification. One that spans no edge
 outside its setup window can be missed altogether, and one of a few cycles
@@ -762,7 +767,8 @@ reset bypass of the test modes is given under Clocks, resets and modes. Its
 multiplexer is listed as a test-mode crossing, and the shift simulation
 passes both values through every reset synchronizer register. The project's
 own checks are that shift simulation through every chain and a four-state
-simulation in which no control output is unknown after reset.
+simulation in which no control output is unknown after reset (from release
+1.2 the ring outputs from the second ring_clk edge of the ring reset).
 
 Budgets
 -------
