@@ -915,7 +915,9 @@ those of release 1.1. The functional constraints of the release
 (``constraints/func_release_1_2.sdc``) bound the ring reset to 10 ns at the
 synchronizer's first stage. The sign-off configuration
 ``signoff/sector_logic_reset_eco.toml`` holds the layout of release 1.1 as
-its frozen start.
+its frozen start. Its run signoff_reset_eco ended with SIGNOFF PASS (30
+checks passed), with the sign-off slack of release 1.1 unchanged in every
+mode and corner.
 
 The ``id`` register still reads 0x534C0100. Its value is folded into the
 gates of the read multiplexer, so a higher revision needs the select of
