@@ -46,7 +46,7 @@ ci-early: place
 # release 1.1 on its routed layout and the metal-only change on that, the
 # sign-off command on the last and the project's own checks
 .PHONY: signoff signoff-1.1 signoff-1.0
-signoff: final eco-final reset-eco-final
+signoff: final eco-final reset-eco-final reset-eco-sources reset-eco-synth
 	@status=0; \
 	signoff run $(RESET_ECO_SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory reset-eco-own-checks || status=1; \

@@ -9,13 +9,20 @@ inputs on the south edge. Ports, registers and the ring protocol are given
 in Sector logic interface, and the function and its derivations in Sector
 logic specification.
 
-These notes describe release 1.1, commit f8ab2e6, the functional ECO of release 1.0 that
-drops a ring frame under way when a node leaves ring reset (step 2 of the
-start-up sequence). The ECO adds 7 cells in the ring node and moves no pin
-or cell. Its sign-off run, signoff_eco, gave the slack, clock arrival,
-skew and power figures quoted below unchanged but for the last digit of the
-mean ring_clk arrival at ss (1.848 ns), and the outline and pins are held
-by its frozen check, so the figures below hold for both releases. They were
+These notes describe release 1.2, the metal-only ECO of release 1.1 that
+makes the ring reset assert at a ring_clk edge (Resets). It rewires three
+pins of the ring reset synchronizer, and adds, moves or resizes no cell,
+pin or clock wire. Its sign-off run, signoff_reset_eco, gave the sign-off
+slack, clock arrival and power figures of release 1.1 unchanged, and its
+frozen check holds the outline, pins, placement and clock tree. Release
+1.1, commit f8ab2e6, was the functional ECO of release 1.0 that drops a
+ring frame under way when a node leaves ring reset (step 2 of the start-up
+sequence). It added 7 cells in the ring node and moved no pin or cell. Its
+sign-off run, signoff_eco, gave the slack, clock arrival, skew and power
+figures quoted below unchanged but for the last digit of the mean ring_clk
+arrival at ss (1.848 ns), so the figures below hold for all three
+releases, but for the ring reset bound of release 1.2 (10 ns, Port
+budgets). They were
 first measured on release 1.0, commit deedf0c. Unless a row names another source, they come from run
 signoff_closure on the layout of commit 88ac7f6 (the sign-off run and the project's own checks on its
 layout) and from the committed constraints and sign-off configuration. Run
@@ -146,8 +153,9 @@ and ``scan_in`` as inputs and ``cand_*``, ``ring_out_*`` and ``scan_out`` as
 outputs, all timed on core_clk at 40 ns. ``scan_en`` is held at 0 in func and
 at 1 in shift. ``test_mode`` is static in every mode and has no budget. The
 resets have no port budget. ``core_rst_n`` is bounded to 9.98 ns and
-``ring_rst_n`` to 40 ns from the pin in func, both are bounded to 40 ns in
-the test modes, and neither has a hold or removal check.
+``ring_rst_n`` to 40 ns from the pin in func (10 ns to the first stage of
+its synchronizer from release 1.2), both are bounded to 40 ns in the test
+modes, and neither has a hold or removal check.
 
 The sign-off limits are in signoff/sector_logic.limits.toml and agree with
 the constraints. Every input is driven by sky130_fd_sc_hd__buf_2, every output

@@ -31,7 +31,7 @@ Port                  Width  Dir   Clock     Use
 ``cand_first``        24     out   core_clk  first candidate word
 ``cand_second``       24     out   core_clk  second candidate word
 ``ring_clk``          1      in              ring clock, 40 ns
-``ring_rst_n``        1      in              ring reset, active low
+``ring_rst_n``        1      in              ring reset, active low, sampled on ring_clk
 ``ring_in_frame``     1      in    ring_clk  frame marker
 ``ring_in_data``      8      in    ring_clk  frame byte
 ``ring_out_frame``    1      out   ring_clk  frame marker to the next node
