@@ -9,10 +9,10 @@ inputs on the south edge. Ports, registers and the ring protocol are given
 in Sector logic interface, and the function and its derivations in Sector
 logic specification.
 
-These notes describe release 1.2, the metal-only ECO of release 1.1 that
+These notes describe release 1.2, commit 72d6890, the metal-only ECO of release 1.1 that
 makes the ring reset assert at a ring_clk edge (Resets). It rewires three
 pins of the ring reset synchronizer, and adds, moves or resizes no cell,
-pin or clock wire. Its sign-off run, signoff_reset_eco, gave the sign-off
+pin or clock wire. Its sign-off runs, signoff_reset_eco and release_1_2, gave the sign-off
 slack, clock arrival and power figures of release 1.1 unchanged, and its
 frozen check holds the outline, pins, placement and clock tree. Release
 1.1, commit f8ab2e6, was the functional ECO of release 1.0 that drops a

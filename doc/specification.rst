@@ -915,7 +915,8 @@ those of release 1.1. The functional constraints of the release
 (``constraints/func_release_1_2.sdc``) bound the ring reset to 10 ns at the
 synchronizer's first stage. The sign-off configuration
 ``signoff/sector_logic_reset_eco.toml`` holds the layout of release 1.1 as
-its frozen start. Its run signoff_reset_eco ended with SIGNOFF PASS (30
+its frozen start. Release 1.2 is commit 72d6890, built and signed off from
+a clean checkout in run release_1_2, which ended with SIGNOFF PASS (30
 checks passed), with the sign-off slack of release 1.1 unchanged in every
 mode and corner.
 

@@ -10,7 +10,7 @@ sky130_fd_sc_hd with twelve sky130_sram_2kbyte_1rw1r_32x512_8 macros at
 
 <img src="doc/images/layout.png" alt="routed layout of release 1.2" width="300">
 
-**Release 1.2** is a metal-only ECO on the routed layout of
+**Release 1.2 is commit 72d6890**, a metal-only ECO on the routed layout of
 release 1.1: the ring reset now asserts at a ring_clk edge through its
 two-stage synchronizer, so every ring output changes only just after an
 edge and a frame that passes a node being reset leaves whole or cut at a
@@ -21,13 +21,14 @@ applied after eco/ring_frame_drop.patch to a copy of the sources, and
 cell in the release 1.1 database: no cell is added, removed, moved or
 resized, three nets are rerouted on met1 and met2, and the masks li1, mcon,
 met1, via and met2 change while via2 to met5 stay those of release 1.1
-(runs/reset_eco.rst). Run signoff_reset_eco (commit 59efee6) ended with
-SIGNOFF PASS (30 checks passed) for the configuration
-signoff/sector_logic_reset_eco.toml (the same locked limits, a frozen table
-against the release 1.1 layout, zero cells changed and three nets rerouted
-as goals), and every own check passed on its layout, so the ECO is
-**signed off**. The one `make signoff` from a clean checkout that makes it
-a release is recorded in runs/ once run.
+(runs/reset_eco.rst). One `make signoff` from a clean checkout of 72d6890,
+run release_1_2 (runs/release_1_2.rst), rebuilt the layouts of releases
+1.0 and 1.1 byte for byte, applied both ECOs and ended with SIGNOFF PASS (30
+checks passed) for signoff/sector_logic_reset_eco.toml (the same locked
+limits, a frozen table against the release 1.1 layout, zero cells changed
+and three nets rerouted as goals), and every own check passed on the
+release 1.2 layout, so release 1.2 is **signed off**. Commits after
+72d6890 change only documents and run records.
 
 **Release 1.1 is commit f8ab2e6**, a functional ECO on the routed layout of
 release 1.0: a ring node drops a frame that is under way when it leaves
@@ -48,15 +49,16 @@ commit 90f3b86.
 
 ## Targets and results
 
-Figures of release 1.2 come from run signoff_reset_eco on commit 59efee6
-(the sign-off command's report) and from the own checks that the row names,
-run by `make reset-eco-own-checks` on the same layout. Figures of release
+Figures of release 1.2 come from run release_1_2 on commit 72d6890: the
+sign-off command's report (sign-off) or the own check that the row names,
+both run by that `make signoff`. They equal those of run signoff_reset_eco
+(commit 59efee6), whose layout the release run rebuilt byte for byte. Figures of release
 1.1 come from run release_1_1 on commit f8ab2e6, and where a figure of
 release 1.0 (run release_1_0, commit deedf0c) differs, it is given beside
 them. The design is one level, so the sign-off command's timing is the
 flat timing of the block.
 
-| Target | Specification | Release 1.2 (signoff_reset_eco, 59efee6) | Release 1.1 (release_1_1, f8ab2e6) | Release 1.0 (release_1_0, deedf0c) | Source | State |
+| Target | Specification | Release 1.2 (release_1_2, 72d6890) | Release 1.1 (release_1_1, f8ab2e6) | Release 1.0 (release_1_0, deedf0c) | Source | State |
 |---|---|---|---|---|---|---|
 | Core clock | 100.2 MHz (9.98 ns) at ss_100C_1v60, 5% OCV, 0.3 ns uncertainty | worst setup slack +0.631 ns at ss (func) | worst setup slack +0.631 ns at ss (func) | same | sign-off slack | met |
 | Hold at ss, tt and ff | 50 ps uncertainty | worst hold slack +0.086 ns at ff | worst hold slack +0.086 ns at ff | same | sign-off slack | met |
@@ -120,7 +122,8 @@ R12-9, and F-1 closed), the bench run ring_reset_assert and the IHP ring
 run with eight assertions, the former failing on the release 1.1 RTL and
 both passing on the doubly patched sources, the metal-only ECO stage, its
 own functional constraints and sign-off configuration (run
-signoff_reset_eco), and every own check on its layout.
+signoff_reset_eco), and release 1.2 built and signed off from a clean
+checkout (run release_1_2), with every own check on its layout.
 
 Open (signoff/pending lists the miss with its figure):
 
