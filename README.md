@@ -238,11 +238,11 @@ netlist), and the hand-off views with their check and bad case. The
 function checks of the frozen sources of releases 1.0 and 1.1 and the
 checks of their layouts are left to `make signoff-1.0` and
 `make signoff-1.1`; `make signoff` runs every own check on the release 1.2
-layout. A clean clone ran the CI of commit 01771d9, with the
-checks of the release 1.1 stage and of the release 1.0 clock tree still in
-it, in 47.7 minutes beside a sign-off run (33 passed, 2 failed: the release
-1.2 layout gate and its bad case, fixed since); those checks took 13 of the
-minutes and are now left out. Sign-off is the installed `signoff` command,
+layout. A clean clone of commit 72d6890 ran it in 30.7 minutes: 26 passed, 0
+failed (its first 12 minutes shared the machine with the own checks of run
+release_1_2). The CI of commit 01771d9, which still held the checks of the
+release 1.1 stage and of the release 1.0 clock tree (13 minutes of it), had
+taken 47.7 minutes beside a sign-off run. Sign-off is the installed `signoff` command,
 configured in signoff/sector_logic_reset_eco.toml (release 1.2),
 signoff/sector_logic_eco.toml (release 1.1) and signoff/sector_logic.toml
 (release 1.0) with the locked limits. In run signoff_reset_eco the sign-off
