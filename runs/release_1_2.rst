@@ -56,7 +56,8 @@ runs/signoff.csv (22 of 22 items within their bound). The frozen check
 passed on ports, pins, pin order, outline, placement, base layers, clock
 tree and the layers via2 to met5, with cells_added, cells_removed,
 cells_resized and cells_moved 0 and nets_rerouted 3. The command's lines
-are in runs/excerpts/release_1_2.txt.
+are in runs/excerpts/release_1_2.txt, without the line of the lock
+check, which names the path of the locked file outside the project.
 
 Worst setup and hold slack in ns, equal to those of release 1.1 in every
 mode and corner:
