@@ -368,9 +368,11 @@ ring reset during a ring access                          the core finishes the a
 ring reset during a write or read frame to this node     performed if the node raised the request at or before edge j, at which the first stage took the low level; may be performed if at edge j+1; not performed later; a fetch after the reset returns none
 ring reset during a frame that passes the node           whole if its last byte was sampled at edge j or earlier; otherwise cut at a byte boundary and not executed
 ring reset of the previous node during a frame           the frame ends early at a byte boundary and is not executed
-core and ring reset together during a ring access        performed whole or not at all; a fetch after both returns none
+core and ring reset together during a ring access        performed whole or not at all; a fetch after both returns none; control, status and masks at reset; read data of the read before, or of the cut read if its acknowledge was taken
 frame under way when a node leaves its ring reset        dropped at that node: no byte leaves with ``ring_out_frame`` high and no node executes it
 frame that runs past nine bytes                          cut to nine bytes at the first node, and never executed
 first request after the core reset ends                  performed once the core has seen the request low
 first request after the ring reset ends                  accepted once the acknowledge of any earlier access is low
+first request after both resets end                      accepted from the command byte at edge e+2 (Sector logic specification, Both resets)
+first ``hit_strobe`` after the core reset ends           accepted if sampled at edge c+2 or later; earlier ones ignored and not counted
 ======================================================== =========================================================

@@ -279,6 +279,14 @@ access that a memory latched at an edge completes, and the clearing of its
 controls after that edge is a timed path. core_clk must run while
 ``core_rst_n`` is low.
 
+The path from the ``core_rst_n`` pin to the first stage is bounded to one
+core_clk cycle, so a fall or a rise counts at the first core_clk edge after
+it or at the second. If the first stage takes the low level at edge c, the
+core enters reset just after edge c+1. If it takes the high level at edge c,
+the core leaves reset just after edge c+1. The first ``hit_strobe`` that is
+accepted is then one sampled at edge c+2, and a strobe sampled at an earlier
+edge is ignored and not counted. The core ready bit rises at edge c+2.
+
 A core reset clears the valid and control registers of the pipeline, the
 configuration registers, the counters and the core side of the handshake.
 Memory contents are kept. The ring keeps forwarding frames, and the ring
@@ -299,7 +307,7 @@ address and data registers of the handshake and the read data register are
 not reset. The core keeps running with its configuration.
 
 The path from the ``ring_rst_n`` pin to the first stage is bounded to 10 ns,
-a quarter of the ring period (``constraints/ring_reset_sync.sdc``). The
+a quarter of the ring period (``constraints/func_release_1_2.sdc``). The
 setup window of an edge below is the last 10 ns before it, which holds that
 path and the first stage's setup time. A fall or a rise outside the window
 counts at the first edge after it, and one inside it at that edge or the
@@ -380,6 +388,46 @@ and from byte 9 on ``ring_out_frame`` is low, so a frame that runs past nine
 bytes leaves cut to nine. No node executes a frame of other than eight
 bytes, so this changes no outcome. A frame of at most nine bytes that meets
 no reset passes every node as in release 1.0, cycle for cycle.
+
+Both resets
+~~~~~~~~~~~
+
+The two resets can be asserted together, each for at least its minimum
+length, and in any order and offset. Each domain enters and leaves its own
+reset as above. Between the domains only the request, the acknowledge and the
+core ready bit pass, each through a two-stage synchronizer, and the
+crossing into ring_clk is bounded to one core_clk period. Core ready
+therefore counts at the first ring_clk edge after it rises, or at the next
+where it rises within 9.98 ns of that edge.
+
+The ring reset clears the request at its entry, and the core reset clears
+the core side of the handshake and the configuration registers. With both
+low, a ring access that the core had taken is cut as by the core reset alone.
+A memory write is performed whole or not at all, and a confirmation write in
+all four copies or in none. The core takes no request after its reset until
+it has seen the request low, so an access cut by both resets is never
+performed after them. When both resets have ended:
+
+- A fetch returns none, since the ring reset cleared the outcome.
+- The control, status and mask registers hold their reset values, whether
+  or not a write to one of them was performed before the core reset.
+- A memory word holds the value before the write or the value written.
+- The read data register holds the word of the read before, or the word of
+  the cut read where the node took its acknowledge before the ring reset
+  entry. The core drops the acknowledge at its reset, but the node can still
+  see the synchronized acknowledge high for up to two ring_clk edges, and
+  the read data register of the core already holds the word read.
+
+With k the ring_clk edge at which the ring reset synchronizer takes the high
+level, the node answers a fetch whose hop byte it samples at edge k+3 after
+a low cycle sampled at k+2 (Ring reset). The ready synchronizer of the node
+is held in the ring reset until edge k+1. With e the first ring_clk edge
+from k+2 on at which its first stage takes core ready high, the node takes a
+write or read request whose command byte it samples at edge e+2 or later.
+The first strobe accepted on the core side is sampled at edge c+2 (Core
+reset). Because each synchronizer takes a change inside its window at one of
+two edges, edges c, k and e are known only to within one edge where a rise
+lies inside the window of the edge before.
 
 Minimum length
 ~~~~~~~~~~~~~~
