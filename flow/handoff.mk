@@ -11,14 +11,18 @@ HANDOFF_MODES := func shift capture
 HANDOFF_SDC_func ?= $(RESET_ECO_FUNC_SDC)
 HANDOFF_SDC_shift := $(SHIFT_SDC)
 HANDOFF_SDC_capture := $(CAPTURE_SDC)
+HANDOFF_CONFIG ?= $(RESET_ECO_SIGNOFF_CONFIG)
 HANDOFF_ENV := $(LAYOUT_ENV) LAYOUT=$(HANDOFF_SOURCE) HANDOFF=$(HANDOFF) THREADS=$(HANDOFF_THREADS)
 
 HANDOFF_LAYOUT := $(HANDOFF)/sector_logic.lef $(HANDOFF)/sector_logic.v $(HANDOFF)/sector_logic_pwr.v
 HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF)/sector_logic_%.lib)
 HANDOFF_SPEFS := $(HANDOFF_EXTREMES:%=$(HANDOFF)/sector_logic_%.spef)
 HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF)/sector_logic_%.sdc)
-HANDOFF_VIEWS := $(HANDOFF)/sector_logic.gds $(HANDOFF_LAYOUT) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
-HANDOFF_MODEL_SDC := $(HANDOFF)/model_constraints/func.sdc
+HANDOFF_RECORD := $(HANDOFF)/sector_logic_constraints.txt
+HANDOFF_VIEWS := $(HANDOFF)/sector_logic.gds $(HANDOFF_LAYOUT) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
+  $(HANDOFF_RECORD)
+HANDOFF_MODEL_SOURCES := $(HANDOFF_SDC_func) constraints/electrical.sdc
+HANDOFF_MODEL_SDC := $(HANDOFF)/model_constraints/$(notdir $(HANDOFF_SDC_func))
 HANDOFF_SPEF_SOURCES := $(HANDOFF_EXTREMES:%=$(HANDOFF_SOURCE)/final_%.spef)
 
 .PHONY: handoff check-handoff check-handoff-bad
@@ -40,8 +44,9 @@ $(HANDOFF_LAYOUT) &: $(HANDOFF_SOURCE)/final.odb flow/handoff.tcl flow/settings/
 	  || { tail -20 $(HANDOFF)/handoff.log; exit 1; }
 	@grep '^supply pin\|^abstract\|^netlist' $(HANDOFF)/handoff.log
 
-# timing models from the functional constraints without drivers and loads
-$(HANDOFF_MODEL_SDC): $(wildcard constraints/*.sdc)
+# timing models from the release's functional constraints without drivers and loads
+$(HANDOFF_MODEL_SDC): $(HANDOFF_MODEL_SOURCES)
+	rm -rf $(@D)
 	@mkdir -p $(@D)
 	for sdc in $^; do sed '/^[[:space:]]*\(set_driving_cell\|set_load\)[[:space:]]/d' $$sdc > $(@D)/$$(basename $$sdc); done
 	@! grep -n 'set_driving_cell\|set_load' $(@D)/*.sdc
@@ -60,12 +65,21 @@ $(HANDOFF)/sector_logic_%.sdc: $(HANDOFF_SOURCE)/final.odb $(HANDOFF_SPEF_SOURCE
 	  > $(HANDOFF)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF)/sdc_$*.log; exit 1; }
 	@grep '^mode' $(HANDOFF)/sdc_$*.log
 
+# the constraints that each view was written from, with their digests
+$(HANDOFF_RECORD): $(HANDOFF_MODEL_SOURCES) $(HANDOFF_SDC_shift) $(HANDOFF_SDC_capture) constraints/test.sdc
+	@mkdir -p $(@D)
+	{ $(foreach corner,$(HANDOFF_CORNERS),echo "sector_logic_$(corner).lib $$(sha256sum $(HANDOFF_SDC_func))";) \
+	  $(foreach mode,$(HANDOFF_MODES),echo "sector_logic_$(mode).sdc $$(sha256sum $(HANDOFF_SDC_$(mode)))";) \
+	  for sdc in constraints/electrical.sdc constraints/test.sdc; do echo "sourced $$(sha256sum $$sdc)"; done; } > $@
+	cat $@
+
 # a copy in another folder is checked as it stands, without building the views
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
 
 check-handoff: $(if $(filter $(HANDOFF),$(HANDOFF_CHECK_DIR)),$(HANDOFF_VIEWS) $(HANDOFF_SOURCE)/final.def) scripts/check_handoff.py
 	@echo "views $(HANDOFF_CHECK_DIR)"
 	@$(PYTHON_EXE) scripts/check_handoff.py --dir $(HANDOFF_CHECK_DIR) --def $(HANDOFF_SOURCE)/final.def \
+	  --config $(HANDOFF_CONFIG) \
 	  > $(HANDOFF_CHECK_DIR)/check_handoff.log 2>&1; \
 	  status=$$?; grep '^pass\|^FAIL\|^info\|^handoff check' $(HANDOFF_CHECK_DIR)/check_handoff.log; \
 	  test $$status -eq 0 || grep -q '^handoff check: FAIL' $(HANDOFF_CHECK_DIR)/check_handoff.log \

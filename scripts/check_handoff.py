@@ -1,11 +1,14 @@
 import argparse
+import hashlib
 import os
 import re
 import sys
+import tomllib
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True, help="folder of the views")
 parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed layout")
+parser.add_argument("--config", required=True, help="sign-off configuration of the release")
 parser.add_argument("--top", default="sector_logic")
 args = parser.parse_args()
 
@@ -56,7 +59,16 @@ for extreme in ["max", "nom", "min"]:
     views[f"spef_{extreme}"] = view(f"{args.top}_{extreme}.spef")
 for mode in ["func", "shift", "capture"]:
     views[f"sdc_{mode}"] = view(f"{args.top}_{mode}.sdc")
-views["model_sdc"] = view("model_constraints/func.sdc")
+views["record"] = view(f"{args.top}_constraints.txt")
+
+# the constraints of each mode as the sign-off configuration reads them
+with open(args.config, "rb") as config_file:
+    config = tomllib.load(config_file)
+signoff_sdc = {mode["name"]: mode["sdc"] for mode in config.get("mode", [])}
+check(all(len(signoff_sdc.get(mode, [])) == 1 for mode in ["func", "shift", "capture"]),
+      f"{args.config} names one constraints file for each of func, shift and capture")
+func_sdc = signoff_sdc.get("func", ["constraints/func.sdc"])[0]
+views["model_sdc"] = view(f"model_constraints/{os.path.basename(func_sdc)}")
 views["model_electrical"] = view("model_constraints/electrical.sdc")
 
 missing = [path for path in views.values() if not os.path.isfile(path) or os.path.getsize(path) == 0]
@@ -359,6 +371,87 @@ if "ss_100C_1v60" in clock_to_output and "ff_n40C_1v95" in clock_to_output:
     for name in ["cand_strobe", "cand_first[0]"]:
         figures = [f"{corner} {arcs[name]:.3f} ns" for corner, arcs in clock_to_output.items() if name in arcs]
         info(f"clock-to-output of {name} (late arc, least clock slew and load): {', '.join(figures)}")
+
+
+# the ring reset bound of an SDC, in either the form of the constraints or that of write_sdc
+def ring_reset_bound(path):
+    text = open(path).read().replace("\\\n", " ")
+    values = dict(re.findall(r"^\s*set\s+(\w+)\s+([0-9.]+)\s*$", text, re.M))
+    bounds = []
+    for line in text.splitlines():
+        words = line.split()
+        if words[:1] != ["set_max_delay"] or not re.search(r"-from \[get_ports \{?ring_rst_n\}?\]", line):
+            continue
+        for word in words[1:]:
+            word = values.get(word[1:], word) if word.startswith("$") else word
+            if re.fullmatch(r"[0-9]+(\.[0-9]*)?", word):
+                bounds.append(float(word))
+    return bounds[0] if len(bounds) == 1 else None
+
+
+def digest(path):
+    with open(path, "rb") as data:
+        return hashlib.sha256(data.read()).hexdigest()
+
+
+# constraints that the views were written from
+bound = None
+if readable("record"):
+    record = {}
+    sourced = []
+    for line in open(views["record"]):
+        words = line.split()
+        if len(words) == 3 and words[0] != "sourced":
+            record[words[0]] = (words[1], words[2])
+        elif len(words) == 3:
+            sourced.append((words[1], words[2]))
+        elif words:
+            check(False, f"constraints record line can't be read: {line.strip()}")
+    written = {f"{args.top}_{corner}.lib": "func" for corner in corners}
+    written.update({f"{args.top}_{mode}.sdc": mode for mode in ["func", "shift", "capture"]})
+    for name, mode in written.items():
+        wanted = signoff_sdc.get(mode, ["none"])[0]
+        if name not in record:
+            check(False, f"{name} has an entry in the constraints record")
+            continue
+        sha, path = record[name]
+        check(path == wanted and os.path.isfile(path) and digest(path) == sha,
+              f"{name} written from {wanted} as sign-off reads it for {mode}"
+              + ("" if path == wanted else f", not from {path}")
+              + ("" if not os.path.isfile(path) or digest(path) == sha else ", whose content has changed since"))
+    changed = [path for sha, path in sourced if not os.path.isfile(path) or digest(path) != sha]
+    check(sourced and not changed, f"{len(sourced)} sourced constraints files unchanged since the views were written"
+          + (f", changed: {some(changed)}" if changed else ""))
+
+    # the ring reset bound of the release, in the mode view and in the models' constraints
+    bound = ring_reset_bound(func_sdc) if os.path.isfile(func_sdc) else None
+    if check(bound is not None, f"ring_rst_n bound of {func_sdc}: {bound} ns"):
+        for key in ["sdc_func", "model_sdc"]:
+            if readable(key):
+                found = ring_reset_bound(views[key])
+                check(found is not None and abs(found - bound) < 0.0005,
+                      f"{os.path.relpath(views[key], args.dir)} bounds ring_rst_n to {found} ns, as sign-off does")
+
+# ring reset arcs: sampled as data with no hold check, so the models give a setup
+# arc alone, and no bound is carried, since write_timing_model leaves set_max_delay out
+for corner in corners:
+    key = f"lib_{corner}"
+    if not readable(key):
+        continue
+    try:
+        pins = model_pins([cell for cell in children(liberty_tree(views[key]), "cell") if cell["args"][0] == args.top][0])
+    except (ValueError, IndexError):
+        continue
+    arcs = children(pins["ring_rst_n"], "timing") if "ring_rst_n" in pins else []
+    kinds = sorted({(arc["attrs"].get("timing_type", "combinational"), arc["attrs"].get("related_pin")) for arc in arcs})
+    values = [float(value) for arc in arcs for table in children(arc, "rise_constraint") + children(arc, "fall_constraint")
+              for row in table["attrs"].get("values", []) for value in row.split(",")]
+    check(kinds == [("setup_rising", "ring_clk")] and values,
+          f"{corner} model times ring_rst_n by a setup arc to ring_clk alone"
+          + ("" if kinds == [("setup_rising", "ring_clk")] else f", found {kinds}"))
+    if values and bound is not None:
+        check(max(values) < bound, f"{corner} model's ring_rst_n setup, at most {max(values):.3f} ns, lies within "
+              f"the bound of {bound:g} ns")
 
 
 # model constraints without drivers and loads
