@@ -11,6 +11,9 @@ simulate = $(SIM) --threads $(SIM_THREADS) --top $(1) $(2)
 sim_define = -D$(1)
 sim_parameter = -G $(1)
 
+# a random two-state start of every register in a module: $(call sim_random_start,SEED,MODULE)
+sim_random_start = --two-state=random:$(1) --two-state-module $(2)
+
 SYNTH_DIR := $(BUILD)/synth
 
 .PHONY: synth
