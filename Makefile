@@ -28,6 +28,8 @@ include bench.mk
 include doc.mk
 include eco/eco.mk
 include eco/reset_eco.mk
+include eco/release_1_3_bench.mk
+include eco/release_1_3.mk
 
 # continuous integration
 SIGNOFF_CONFIG := signoff/sector_logic.toml
@@ -42,19 +44,21 @@ ci-coverage:
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/layout/placed.def --out $(BUILD)/ci/early
 
-# release 1.2: release 1.0 from the sources to GDS, the functional ECO of
-# release 1.1 on its routed layout and the metal-only change on that, the
-# sign-off command on the last and the project's own checks
+# release 1.3: release 1.0 from the sources to GDS, the functional ECO of
+# release 1.1 on its routed layout and the metal-only change of release 1.2
+# on that, the sign-off command on the last, the project's own checks of
+# release 1.2 and those that release 1.3 adds on the same layout
 .PHONY: signoff signoff-1.1 signoff-1.0
-signoff: final eco-final reset-eco-final reset-eco-sources reset-eco-synth
+signoff: final eco-final reset-eco-final reset-eco-sources reset-eco-synth release-1-3-sources
 	@status=0; \
 	signoff run $(RESET_ECO_SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory reset-eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory release-1-3-own-checks || status=1; \
 	exit $$status
 
 # release 1.1 alone, with its hand-off views in a folder of their own
 RELEASE_1_1_VARS := HANDOFF_SOURCE=$(ECO_LAYOUT) HANDOFF_SDC_func=$(FUNC_SDC) HANDOFF=$(BUILD)/handoff_1_1 \
-  HANDOFF_BAD=$(BUILD)/handoff_1_1_bad
+  HANDOFF_BAD=$(BUILD)/handoff_1_1_bad HANDOFF_CONFIG=$(ECO_SIGNOFF_CONFIG)
 
 signoff-1.1: final eco-final
 	@status=0; \
@@ -64,7 +68,7 @@ signoff-1.1: final eco-final
 
 # release 1.0 alone, with its hand-off views in a folder of their own
 RELEASE_1_0_VARS := HANDOFF_SOURCE=$(LAYOUT) HANDOFF_SDC_func=$(FUNC_SDC) HANDOFF=$(BUILD)/handoff_1_0 \
-  HANDOFF_BAD=$(BUILD)/handoff_1_0_bad
+  HANDOFF_BAD=$(BUILD)/handoff_1_0_bad HANDOFF_CONFIG=$(SIGNOFF_CONFIG)
 
 signoff-1.0: final
 	@status=0; \

@@ -89,6 +89,7 @@ check-handoff-release-bad: $(HANDOFF_VIEWS) $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT
 
 # the checks that release 1.3 adds, on the layout of release 1.2
 RELEASE_1_3_OWN_CHECKS := bench-both-resets bench-both-resets-netlist bench-both-resets-bad bench-release-1-3-rtl \
+  bench-release-1-3-netlist \
   check-ring-reset-output check-ring-reset-output-bad check-handoff-constraints-bad check-handoff-release \
   check-handoff-release-bad
 
