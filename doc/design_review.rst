@@ -485,7 +485,7 @@ The rows give the state after the fixes.
        than the documents said, and a frame that the start-up step promised
        to pass could be dropped. The core reset's assertion was given as
        three core_clk cycles, without the pin's one-cycle bound.
-     - The path is bounded to 10 ns (``constraints/ring_reset_sync.sdc``),
+     - The path is bounded to 10 ns (``constraints/func_release_1_2.sdc``),
        and the setup window is defined as the last 10 ns before an edge,
        which holds that path. The core reset's assertion is counted as four
        cycles, and the minimum length derivation redone.
@@ -500,17 +500,29 @@ The rows give the state after the fixes.
      - The specification now says that the recovery check times the path to
        the reset pins and that the clear-to-output delay of the registers
        adds under 1 ns, and gives the figures.
-     - Sign-off recovery slack. The bench checks on RTL with unit-delay
-       cell models that the outputs change within 2 ns of an edge. No run
-       times the clear-to-output arc itself.
+     - Sign-off recovery slack, and from release 1.3 the ring reset output
+       check (``make check-ring-reset-output``), which times the path from
+       the second stage through the reset pins and clear-to-output arcs to
+       ``ring_out_*`` with the timer's preset and clear arcs enabled, against
+       the 16 ns output budget: 16.63, 20.13 and 21.48 ns of setup slack at
+       ss, tt and ff (run release_1_3). It fails with a budget of 39 ns. The
+       bench checks on RTL and on the routed netlist with unit-delay cell
+       models that the outputs change within 2 ns of an edge.
    * - R12-4
      - medium
      - Where requests meet had no row for a core reset and a ring reset
        together during a ring access.
      - Row added: the access is performed whole or not at all, and a fetch
-       after both returns none.
-     - Not covered by a test: run resets pulses both resets while the ring
-       is idle.
+       after both returns none. Release 1.3 adds the registers after both
+       resets, the read data register, and the first edges at which each
+       port takes a transfer again (Sector logic specification, Both
+       resets).
+     - Testbench run both_resets_transfer (release 1.3): 106 cases of both
+       resets held for exactly 320 ns, at power-up from a random start
+       state and in each ring_clk cycle of a write frame, a read frame and
+       its fetch and each core_clk cycle of the handshakes after them, with
+       a strobe and a request at the first accepting edges. It passes on
+       the RTL and the routed netlist of release 1.2 (run release_1_3).
    * - R12-5
      - medium
      - The minimum length derivation gave no bound for an access in
@@ -565,3 +577,50 @@ of release 1.1 (first sample at k+2, a hop byte at k+3 after a low cycle
 passing); eight cycles giving at least seven low samples and 280 ns in
 reset; the core reset chain under half of 320 ns; the hold of the next node
 at edge j+1; and neighbouring nodes reset one or two edges apart.
+
+Findings of release 1.3
+-----------------------
+
+Release 1.3 adds tests and checks on the design of release 1.2. Writing
+them and running them on the RTL and on the routed netlist brought up the
+rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 32 23
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R13-1
+     - medium
+     - The timing models of the release 1.2 views were written from
+       ``constraints/func.sdc``, whose ring reset bound is 40 ns, while the
+       layout was signed off with the 10 ns of its own constraints.
+     - The views are written from the constraints that the sign-off
+       configuration reads, with a record of each file and its digest. The
+       model writer leaves ``set_max_delay`` out, so the models are byte
+       for byte those of release 1.2, and the bound reaches the integrator
+       through the func SDC view (Sector logic integration, Hand-off views).
+     - ``make check-handoff``, which fails on views written from the
+       release 1.0 constraints.
+   * - R13-2
+     - low
+     - The ring output edge check of release 1.2 skipped unknown values, so
+       an unknown ring output after the reset went unseen.
+     - An unknown ring output is a fault once the reset has reached the
+       ring registers. The data bytes of a fetch before the first read are
+       still skipped on a netlist, because the read data register is not
+       reset.
+     - Every run of the release 1.3 testbench.
+   * - R13-3
+     - low
+     - The check that the ring outputs are low just after the second edge
+       of a ring reset sampled them at exactly 2 ns, the instant at which
+       the unit-delay cell models of the routed netlist clear them, so the
+       ring reset runs failed on that netlist in a race.
+     - The check samples 1 ps after its window.
+     - Runs ring_reset_assert, ring_reset_release and resets pass on the
+       routed netlist of release 1.2 with the release 1.3 testbench.

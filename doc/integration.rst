@@ -379,12 +379,32 @@ View                                Content
 ``sector_logic_pwr.v``              netlist with VPWR and VGND, every cell
 ``sector_logic_<max|nom|min>.spef`` extraction at the three RC extremes
 ``sector_logic_<mode>.sdc``         func, shift and capture constraints after the tree
+``sector_logic_constraints.txt``    the constraints file that each model and SDC view was
+                                    written from, with its SHA-256
 =================================== =========================================================
 
-The timing models are written from the functional constraints without their
-driving cells and loads, and without the on-chip variation derates, so the
-chip must apply its own derate to the block. Their SRAM arcs come from the
-typical SRAM view at every corner.
+Each view is written from the constraints that the sign-off configuration
+of the release reads for its mode. For release 1.2 (and 1.3, which has its
+layout) these are constraints/func_release_1_2.sdc for the timing models
+and the func view, and constraints/shift.sdc and constraints/capture.sdc
+for the test modes, each with the files that it sources. The timing models
+are written from the functional constraints without their driving cells and
+loads, and without the on-chip variation derates, so the chip must apply
+its own derate to the block. Their SRAM arcs come from the typical SRAM view
+at every corner.
+
+A Liberty model can't hold the 10 ns bound on ``ring_rst_n``, and the model
+writer leaves every ``set_max_delay`` out. The models give ``ring_rst_n`` a
+setup arc to ``ring_clk`` alone, the pin's path to the first synchronizer
+stage (at most 0.68 ns at ss, 0.34 ns at tt and 0.24 ns at ff in run
+release_1_3), and no hold arc. They are byte for byte those written from the
+release 1.0 constraints. The bound itself, and with it the setup window of
+the last 10 ns before an edge (Resets), is carried by the func view
+``sector_logic_func.sdc``. ``make check-handoff`` checks that each view was
+written from the constraints that sign-off reads, that the func view bounds
+``ring_rst_n`` as those do, and that the models time it by the setup arc
+alone and within the bound. It fails on views written from
+constraints/func.sdc of release 1.0.
 
 Estimates
 ---------

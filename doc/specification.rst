@@ -323,12 +323,17 @@ fall. Up to edge j the node works as usual. What the cleared registers take
 at edge j+1 is cleared within that cycle: ``ring_out_frame`` and
 ``ring_out_data`` can change just after edge j+1, are low before edge j+2,
 and stay low for the rest of the reset. The recovery check at the reset pins
-of the ring registers times the path from the second stage (in run
-reset_eco it reaches ``ring_out_frame`` 3.75 ns after the edge at ss, with
-38.27 ns of recovery slack, and the worst ring output register has 36.08
-ns), and the clear-to-output delay of those registers adds well under 1 ns. The timing tools leave the clear-to-output arcs out of the path search,
-so the output path through them is covered by the recovery check and the
-bench, not by a port budget. The next node therefore takes this node's
+of the ring registers times the path from the second stage to those pins (in
+run reset_eco 38.27 ns of recovery slack, and the worst ring output register
+has 36.08 ns). The sign-off timing leaves the clear-to-output arcs of the
+registers out of its path search, so the project's ring reset output check
+times the whole path from the second stage through the reset pins and those
+arcs to ``ring_out_frame`` and ``ring_out_data``, against the port budget of
+the ring outputs (16 ns outside the block, with the derates and uncertainty
+of sign-off). In run release_1_3 the last ring output settles 8.93 ns after
+the ring_clk edge at the block's pin at ss, with 16.63 ns of setup slack
+(20.13 ns at tt and 21.48 ns at ff), and the hold slack is 3.52, 1.69 and
+1.01 ns. The next node therefore takes this node's
 outputs as usual up to edge j+1 and low from edge j+2 on:
 
 - A frame whose last byte this node samples at edge j or earlier leaves
@@ -975,3 +980,17 @@ input that no cell of the layout has free. No input of that logic is tied
 to a constant: the 76 tie cells of the layout drive only flip-flop data
 pins and antenna diodes. Wiring alone could only clear the revision bit,
 which would read as release 0.
+
+Release 1.3
+-----------
+
+Release 1.3 has the RTL and the layout of release 1.2 and changes the
+verification and the hand-off views. The patch ``eco/release_1_3_bench.patch``,
+applied after the two earlier patches to a copy of the sources, changes the
+testbench alone: it adds the run both_resets_transfer (section Both resets)
+and fails on an unknown ring output once the node has been in reset. The
+ring reset output check times the path from the synchronizer through the
+clear arcs of the ring output registers (section Ring reset). The timing
+models of the hand-off views are written from the constraints that the
+sign-off configuration of release 1.2 reads. The ``id`` register reads
+0x534C0100, as in releases 1.1 and 1.2.
