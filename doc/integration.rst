@@ -9,8 +9,11 @@ inputs on the south edge. Ports, registers and the ring protocol are given
 in Sector logic interface, and the function and its derivations in Sector
 logic specification.
 
-These notes describe release 1.2, commit 72d6890, the metal-only ECO of release 1.1 that
-makes the ring reset assert at a ring_clk edge (Resets). It rewires three
+These notes describe release 1.3, commit 7a9fd7b, which has the RTL and
+layout of release 1.2 and writes the hand-off views from the constraints of
+its sign-off (Hand-off views); run release_1_3 gave every figure of release
+1.2 below unchanged. Release 1.2, commit 72d6890, is the metal-only ECO of
+release 1.1 that makes the ring reset assert at a ring_clk edge (Resets). It rewires three
 pins of the ring reset synchronizer, and adds, moves or resizes no cell,
 pin or clock wire. Its sign-off runs, signoff_reset_eco and release_1_2, gave the sign-off
 slack, clock arrival and power figures of release 1.1 unchanged, and its
@@ -255,8 +258,12 @@ specification: it can be missed altogether, or release a domain before the
 handshakes are cleared.
 
 The two resets need no order. The testbench releases the ring reset first at
-start-up, and also pulses both together and overlapping. A start-up takes
-these steps:
+start-up, and also pulses both together and overlapping, also during ring
+accesses. With both asserted during an access, the access is performed
+whole or not at all, a fetch after both returns none, and the control,
+status and mask registers read their reset values, so the host writes them
+again and resends or confirms the access (Sector logic specification, Both
+resets). A start-up takes these steps:
 
 #. Both resets are held low for at least 320 ns with both clocks running.
    ``ring_out_frame`` and ``ring_out_data`` are unknown at power-up until

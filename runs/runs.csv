@@ -23,3 +23,4 @@ reset_eco,59efee6,eco,0.490,0.00,0.476,0,0,5230648,86384,reset_eco.rst
 signoff_reset_eco,59efee6 (work tree),signoff,0.631,0.00,0.086,0,0,5230648,86384,reset_eco.rst
 release_1_2_first,28fa7a8,signoff,,,,,,,,release_1_2.rst
 release_1_2,72d6890,signoff,0.631,0.00,0.086,0,0,5230648,86384,release_1_2.rst
+release_1_3,7a9fd7b,signoff,0.631,0.00,0.086,0,0,5230648,86384,release_1_3.rst
