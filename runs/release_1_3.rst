@@ -78,8 +78,12 @@ back), the control register and a mask word, between random crossings.
 After both resets end, the run fetches (none expected), reads back what
 the access could have changed, and sends a strobe and a request at the
 first edges at which each port takes one (Sector logic specification, Both
-resets). Half of the cases send the request at edge e+2 and fetch after
-it, and half fetch first at edge k+3, since both can't come first.
+resets). Half of the cases send the request with its command byte at the
+earliest edge e+2 that the windows allow and fetch after it, and half
+fetch first, since both can't come first. The fetch has its hop byte at
+edge k+3 of the later candidate k, which is one edge after the earliest
+where the rise of ``ring_rst_n`` lay inside the window (30 of those 53
+cases).
 
 ======================================================= ========= =========
 Seed 3                                                  RTL       netlist
