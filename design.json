@@ -7,6 +7,7 @@
     "rtl/sky130/sl_clock_mux.sv",
     "rtl/sky130/sl_sync.sv",
     "rtl/sky130/sl_reset_sync.sv",
+    "rtl/sky130/sl_revision.sv",
     "rtl/sl_hit_capture.sv",
     "rtl/sl_coincidence.sv",
     "rtl/sl_roi_former.sv",

@@ -46,8 +46,10 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out_*]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# ring_rst_n asserts asynchronously at its synchronizer, so it needs a bound and no removal check
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+# ring_rst_n is sampled as data by the first stage of its two-flop synchronizer only, so it needs a
+# bound and no hold check; the bound is a quarter of the ring period, so that the edge at which a
+# fall or a rise counts is known to within one edge
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # ring to core crossings are bounded to one core_clk cycle, so the command, address and data words

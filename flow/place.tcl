@@ -36,6 +36,10 @@ foreach register $capture_registers {
 
 source flow/scan_stitch.tcl
 
+# the revision keeps one tie cell a bit, so that a metal-only change can move
+# a bit's wire to the cell's other pin
+set_dont_touch [get_cells u_revision.g_bit*.u_tie]
+
 # ties next to their loads, then slew, load and fanout
 repair_tie_fanout $tie_cell/LO
 repair_tie_fanout $tie_cell/HI

@@ -48,7 +48,7 @@ package sl_model_pkg;
   localparam int MASK_WORDS = 33;
 
   // address map
-  localparam logic [31:0] ID_VALUE = 32'h534C_0100;
+  localparam logic [31:0] ID_VALUE = 32'h534C_0200;
   localparam logic [3:0] OUTPUT_THRESHOLD_RESET = 4'd1;
   localparam logic [3:0] BAND_THRESHOLD_RESET = 4'd8;
 

@@ -99,6 +99,7 @@ module sector_logic #(
   logic [3:0]    output_threshold;
   logic [3:0]    band_threshold;
   logic          handshake_busy;
+  logic [7:0]    revision_minor;
 
   // ring accesses to the memories
   logic        window_ring_request;
@@ -146,18 +147,16 @@ module sector_logic #(
     .clk_out (ring_clk_int)
   );
 
-  sl_reset_sync #(
-    .SYNC_ASSERT (1'b1)
-  ) u_core_reset_sync (
+  sl_reset_sync u_core_reset_sync (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (core_rst_sync_n)
   );
 
-  sl_reset_sync #(
-    .SYNC_ASSERT (1'b0)
-  ) u_ring_reset_sync (
+  // the ring reset asserts at a ring_clk edge, like the core reset, so that
+  // every ring output changes only just after an edge
+  sl_reset_sync u_ring_reset_sync (
     .clk        (ring_clk_int),
     .rst_n      (ring_rst_n),
     .test_mode  (test_mode),
@@ -324,12 +323,20 @@ module sector_logic #(
 
   assign cand_strobe = sorter_valid[2];
 
+  // the minor revision of the id register, one tie cell a bit
+  sl_revision #(
+    .MINOR (sl_pkg::REVISION_MINOR)
+  ) u_revision (
+    .minor (revision_minor)
+  );
+
   // configuration and ring
   sl_config u_config (
     .clk                     (core_gclk),
     .clk_free                (core_clk),
     .rst_n                   (core_rst_sync_n),
     .scan_en                 (scan_en),
+    .revision_minor          (revision_minor),
     .valid_1                 (valid_1),
     .overrun                 (overrun),
     .ring_request            (ring_request),

@@ -5,6 +5,7 @@ module sl_config
   input  logic                 clk_free,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic [7:0]           revision_minor,
 
   input  logic                 valid_1,
   input  logic                 overrun,
@@ -188,7 +189,7 @@ module sl_config
     end
   end
 
-  assign read_value = ({32{select_id}} & BLOCK_ID)
+  assign read_value = ({32{select_id}} & {BLOCK_CODE, REVISION_MAJOR, revision_minor})
                     | ({32{select_control}} & {24'd0, band_threshold, output_threshold})
                     | ({32{select_status}} & {crossing_count, overrun_count})
                     | ({32{select_mask}} & mask_word)

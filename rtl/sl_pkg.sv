@@ -55,7 +55,11 @@ package sl_pkg;
   localparam logic [15:0] ADDRESS_MASK = 16'h0100;
   localparam logic [15:0] ADDRESS_WINDOW = 16'h1000;
   localparam logic [15:0] ADDRESS_CONFIRM = 16'h2000;
-  localparam logic [31:0] BLOCK_ID = 32'h534C_0100;
+  // id register: block code and major revision in the logic, minor revision
+  // from the tie cells of sl_revision, which a metal-only change can rewire
+  localparam logic [15:0] BLOCK_CODE = 16'h534C;
+  localparam logic [7:0] REVISION_MAJOR = 8'h02;
+  localparam logic [7:0] REVISION_MINOR = 8'h00;
   localparam logic [3:0] OUTPUT_THRESHOLD_RESET = 4'd1;
   localparam logic [3:0] BAND_THRESHOLD_RESET = 4'd8;
 

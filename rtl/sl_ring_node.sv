@@ -19,8 +19,8 @@ module sl_ring_node
   input  logic        core_ready
 );
 
-  // byte count of a frame that has run past its eighth byte or started
-  // before the reset, which is never executed
+  // byte count of a frame that has run past its ninth byte or started
+  // before the reset, which is neither executed nor forwarded
   localparam logic [3:0] PAST_END = 4'd9;
 
   logic            ack_sync;
@@ -134,7 +134,7 @@ module sl_ring_node
       ring_out_frame <= 1'b0;
       ring_out_data <= 8'd0;
     end else begin
-      ring_out_frame <= ring_in_frame;
+      ring_out_frame <= ring_in_frame & (byte_count != PAST_END);
       ring_out_data <= out_data;
     end
   end

@@ -49,10 +49,10 @@ modes = ["func"]
 reason = "core reset sampled as data by the two-stage synchronizer u_core_reset_sync, so it asserts and releases at a core_clk edge"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["ring_rst_n"]
 modes = ["func"]
-reason = "ring reset clears the two-stage synchronizer u_ring_reset_sync at once, and its release reaches ring_clk through both stages"
+reason = "ring reset sampled as data by the two-stage synchronizer u_ring_reset_sync, so it asserts and releases at a ring_clk edge and every ring output changes only after one"
 
 [[crossing]]
 scheme = "qualified"

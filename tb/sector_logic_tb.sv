@@ -96,12 +96,10 @@ module sector_logic_tb #(
   int             dropped_total = 0;
 
   // ring side
-  int unsigned   ring_cycle = 0;
-  domain_state_t ring_state = IN_RESET;
-  int unsigned   ring_settle_cycle = 0;
-  logic [31:0]   read_data_expected = '0;
-  bit            read_data_known = 1'b0;
-  int            ring_gap = 2;
+  int unsigned ring_cycle = 0;
+  logic [31:0] read_data_expected = '0;
+  bit          read_data_known = 1'b0;
+  int          ring_gap = 2;
 
   // a write whose order against crossings in flight is free
   bit          pending = 1'b0;
@@ -115,7 +113,8 @@ module sector_logic_tb #(
 
   function automatic void fail(string message);
     errors++;
-    $display("BENCH FAIL %0.1f ns, core cycle %0d: %s", $realtime / 1ns, core_cycle, message);
+    $display("BENCH FAIL %0.1f ns, core cycle %0d, ring cycle %0d: %s", $realtime / 1ns, core_cycle, ring_cycle,
+             message);
     if (errors >= MAX_ERRORS) begin
       $display("BENCH FAIL stopped after %0d errors", errors);
       $finish;
@@ -151,8 +150,6 @@ module sector_logic_tb #(
   function automatic void update_states();
     if (core_state == SETTLING && core_cycle >= settle_cycle)
       core_state = RUNNING;
-    if (ring_state == SETTLING && ring_cycle >= ring_settle_cycle)
-      ring_state = RUNNING;
   endfunction
 
   // candidate outputs
@@ -198,28 +195,151 @@ module sector_logic_tb #(
       check_outputs();
   end
 
-  // ring outputs follow the inputs by one cycle, and are cleared at once by the ring reset
-  logic ring_frame_taken = 1'b0;
+  // ring node frame position
+  // The bench keeps its own copy of the ring reset synchronizer. The node is
+  // held in reset at every edge at which the second stage was low before the
+  // edge, or at once in test mode, where the reset bypasses the synchronizer.
+  // It leaves reset with its byte count saturated, and only bytes counted
+  // below nine are forwarded, so a frame under way at the release is dropped
+  // and a long one is cut to nine bytes.
+  localparam int FORWARDED_BYTES = 9;
+
+  logic ring_reset_first = 1'b0;
+  logic ring_reset_second = 1'b0;
+  int   frame_position = FORWARDED_BYTES;
+  logic ring_frame_expected = 1'b0;
+
+  always @(posedge ring_domain_clk) begin
+    ring_reset_first <= ring_rst_n;
+    ring_reset_second <= ring_reset_first;
+  end
+
+  function automatic bit ring_node_in_reset();
+    return test_mode ? ring_rst_n !== 1'b1 : ring_reset_second !== 1'b1;
+  endfunction
 
   always @(posedge ring_domain_clk)
-    ring_frame_taken <= ring_in_frame;
+    if (ring_node_in_reset()) begin
+      frame_position <= FORWARDED_BYTES;
+      ring_frame_expected <= 1'b0;
+    end else begin
+      ring_frame_expected <= ring_in_frame && frame_position < FORWARDED_BYTES;
+      if (!ring_in_frame)
+        frame_position <= 0;
+      else if (frame_position < FORWARDED_BYTES)
+        frame_position <= frame_position + 1;
+    end
+
+  // Ring outputs one cycle after the inputs, and low from the cycle in which
+  // the node enters reset. A run that starts with the resets released
+  // judges the outputs only once the node has been in reset.
+  bit ring_judged = 1'b1;
 
   always @(negedge ring_domain_clk) begin
     update_states();
-    if (ring_rst_n === 1'b0) begin
+    if (ring_node_in_reset()) begin
+      ring_judged = 1'b1;
       if (ring_out_frame !== 1'b0 || ring_out_data !== 8'd0)
         fail("ring outputs not low during the ring reset");
-    end else if (ring_state == RUNNING && ring_out_frame !== ring_frame_taken)
-      fail("ring_out_frame does not follow ring_in_frame one cycle later");
+    end else if (ring_judged && ring_out_frame !== ring_frame_expected)
+      fail(ring_frame_expected ? "ring_out_frame does not follow ring_in_frame one cycle later" :
+           "ring_out_frame high for a byte that the node drops");
+  end
+
+  // The ring outputs may change only within RING_OUTPUT_WINDOW_NS after a
+  // rising ring_clk edge. The cell models give the synchronizer flops 1 ns
+  // from clock to output, which the reset takes to the ring registers, and
+  // the window leaves one more cell delay on top. The phase comes from the
+  // clock's own start and period, so that a change in the time step of an
+  // edge never races with the edge. The first rising edge comes half a
+  // period after ring_phase.
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam real RING_OUTPUT_WINDOW_NS = 2.0;
+
+  // At power-up the ring registers are unknown until the first reset reaches
+  // them, just after the second edge at which ring_rst_n is low, and in a
+  // netlist they resolve one by one after that edge. Unknown values are
+  // therefore skipped up to the falling edge after it, and are a fault from
+  // then on.
+  bit ring_reset_taken = 1'b0;
+  int ring_reset_low_edges = 0;
+  bit ring_outputs_defined = 1'b0;
+
+  // The read data register is not reset, so in a four-state netlist a fetch
+  // before the first read returns unknown data bytes. Only those are skipped.
+  bit read_data_loaded = 1'b0;
+
+  always @(posedge ring_domain_clk)
+    if (ring_node_in_reset())
+      ring_reset_taken <= 1'b1;
+
+  always @(posedge ring_domain_clk)
+    if (ring_rst_n === 1'b0 && ring_reset_low_edges < 2)
+      ring_reset_low_edges <= ring_reset_low_edges + 1;
+
+  always @(negedge ring_domain_clk)
+    if (ring_reset_low_edges == 2)
+      ring_outputs_defined <= 1'b1;
+
+  always @(ring_out_frame or ring_out_data)
+    if (test_mode === 1'b0 && $realtime > ring_phase + 20ns && ring_outputs_defined
+        && $isunknown({ring_out_frame, ring_out_data}) && (read_data_loaded || $isunknown(ring_out_frame)))
+      fail($sformatf("ring outputs unknown, frame %b data %b", ring_out_frame, ring_out_data));
+    else if (test_mode === 1'b0 && $realtime > ring_phase + 20ns && ring_reset_taken
+             && !$isunknown({ring_out_frame, ring_out_data})) begin
+      longint since_ps = longint'(($realtime - ring_phase - 20ns) / 1ps);
+      real phase_ns = real'(since_ps % longint'(RING_PERIOD_NS * 1000.0)) / 1000.0;
+      if (phase_ns > RING_OUTPUT_WINDOW_NS)
+        fail($sformatf("ring outputs changed to frame %b data %02h %0.3f ns after a ring_clk rising edge",
+                       ring_out_frame, ring_out_data, phase_ns));
+    end
+
+  // what the next node takes at each rising edge, from the outputs settled after the edge before
+  localparam realtime RING_SETTLED = 10ns;
+
+  logic       next_node_frame = 1'b0;
+  logic [7:0] next_node_data = '0;
+  bit         leaving_watch = 1'b0;
+  logic [7:0] leaving [$];
+  logic [7:0] leaving_expected [$];
+  int         leaving_length = 0;
+  int         frames_left = 0;
+  string      leaving_case = "";
+
+  function automatic void check_leaving();
+    frames_left++;
+    foreach (leaving[i])
+      if (i >= leaving_expected.size() || leaving[i] !== leaving_expected[i]) begin
+        fail($sformatf("%s: byte %0d left as %02h, expected %s", leaving_case, i, leaving[i],
+                       i < leaving_expected.size() ? $sformatf("%02h", leaving_expected[i]) : "no byte"));
+        return;
+      end
+    if (leaving.size() != leaving_length)
+      fail($sformatf("%s: the frame left with %0d bytes, expected %0d", leaving_case, leaving.size(),
+                     leaving_length));
+  endfunction
+
+  always @(posedge ring_domain_clk) begin
+    if (leaving_watch) begin
+      if (next_node_frame === 1'b1)
+        leaving.push_back(next_node_data);
+      else if (leaving.size() > 0) begin
+        check_leaving();
+        leaving.delete();
+      end
+    end
+    #(RING_SETTLED);
+    next_node_frame = ring_out_frame;
+    next_node_data = ring_out_data;
   end
 
   // In test mode the ring registers take their inputs at the rising edge of
   // core_clk. The falling-edge check above can't tell the two edges apart, so
   // the outputs are checked again early in the high phase.
   always @(posedge ring_domain_clk)
-    if (test_mode === 1'b1 && ring_rst_n === 1'b1 && ring_state == RUNNING) begin
+    if (test_mode === 1'b1 && ring_rst_n === 1'b1) begin
       #(core_half / 2);
-      if (ring_out_frame !== ring_frame_taken)
+      if (ring_out_frame !== ring_frame_expected)
         fail("test mode: ring_out_frame does not change at the rising edge of core_clk");
     end
 
@@ -556,6 +676,7 @@ module sector_logic_tb #(
     fetch_settled(outcome, data);
     if (outcome !== (error ? STATUS_ERROR : STATUS_DONE))
       fail($sformatf("read of %04h: fetch gives status %h", address, outcome));
+    read_data_loaded = 1'b1;
   endtask
 
   task automatic check_read(input logic [15:0] address, input bit strict = 1'b0);
@@ -571,6 +692,7 @@ module sector_logic_tb #(
     fetch_settled(outcome, data);
     if (outcome !== STATUS_DONE)
       fail($sformatf("read of %04h: fetch gives status %h", address, outcome));
+    read_data_loaded = 1'b1;
     read_data_known = 1'b1;
     read_data_expected = data;
   endtask
@@ -599,19 +721,19 @@ module sector_logic_tb #(
     settle_cycle = core_cycle + 6;
   endfunction
 
-  function automatic void ring_reset_released(int cycles);
-    ring_state = SETTLING;
-    ring_settle_cycle = ring_cycle + cycles;
-  endfunction
-
+  // the first stage takes the low level at the next edge and the node enters reset at the one after
   task automatic assert_ring_reset();
     ring_rst_n = 1'b0;
-    ring_state = IN_RESET;
     fork
       begin
-        #(10ns);
-        if (ring_out_frame !== 1'b0 || ring_out_data !== 8'd0)
-          fail("ring outputs not cleared at once by the ring reset");
+        repeat (2)
+          @(posedge ring_domain_clk);
+
+        // a netlist clears the outputs at the end of the window itself, so
+        // they are sampled just after it
+        #(RING_OUTPUT_WINDOW_NS * 1ns + 1ps);
+        if (ring_rst_n === 1'b0 && (ring_out_frame !== 1'b0 || ring_out_data !== 8'd0))
+          fail("ring outputs not cleared just after the second ring_clk edge of the ring reset");
       end
     join_none
   endtask
@@ -637,7 +759,6 @@ module sector_logic_tb #(
     ring_idle(cycles);
     #(skew);
     ring_rst_n = 1'b1;
-    ring_reset_released(3);
   endtask
 
   task automatic both_reset_pulse(int cycles);
@@ -652,14 +773,12 @@ module sector_logic_tb #(
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     core_reset_released();
-    ring_reset_released(3);
   endtask
 
   task automatic start_up();
     ring_idle(10);
     #(real'(random.range(100, 800)) / 100.0 * 1ns);
     ring_rst_n = 1'b1;
-    ring_reset_released(3);
     #(real'(random.range(100, 800)) / 100.0 * 1ns);
     core_rst_n = 1'b1;
     core_reset_released();
@@ -923,7 +1042,7 @@ module sector_logic_tb #(
     expect_outcome(STATUS_DONE, "fetch after frames for later nodes");
     check_read(ADDRESS_CONTROL);
 
-    // frames cut short or run long are forwarded and never executed
+    // frames cut short or run long are never executed, and bytes past the ninth are not forwarded
     for (int length = 1; length <= 12; length++) begin
       if (length == 8)
         continue;
@@ -1041,8 +1160,6 @@ module sector_logic_tb #(
     logic [31:0] data;
     bit error;
 
-    ring_state = SETTLING;
-    ring_settle_cycle = ring_cycle + 12;
     frame_bytes(bytes, 8'd0, COMMAND_WRITE, address, value);
     ring_send(bytes, echo);
     ring_idle(3);
@@ -1148,6 +1265,14 @@ module sector_logic_tb #(
   endtask
 
   // a reset in each ring cycle of a write and its handshake
+  // A ring reset that falls in ring cycle at - 4 is taken by the first
+  // synchronizer stage at the edge that ends that cycle, and the request of
+  // the write rises at the edge that ends ring cycle 8 (at = 12). The write
+  // is performed where the request rises at or before the first stage's
+  // edge, may go either way where it rises one edge later, and is dropped
+  // where it rises later still.
+  localparam int RING_REQUEST_AT = 12;
+
   task automatic cut_write(bit core, int at);
     logic [15:0] address = spare_address();
     logic [7:0] bytes [$];
@@ -1185,10 +1310,8 @@ module sector_logic_tb #(
         if (core) begin
           core_rst_n = 1'b1;
           core_reset_released();
-        end else begin
+        end else
           ring_rst_n = 1'b1;
-          ring_reset_released(12);
-        end
       end
     join
     ring_idle(4);
@@ -1208,8 +1331,10 @@ module sector_logic_tb #(
     ring_read_raw(address, data);
     if (core && status == STATUS_ACCEPTED && outcome == STATUS_DONE && data !== value)
       fail($sformatf("%s: outcome done but the word reads %08h, written %08h", what, data, value));
-    else if ((core && status == STATUS_REFUSED || !core && at <= 12) && data !== old)
+    else if ((core && status == STATUS_REFUSED || !core && at < RING_REQUEST_AT - 1) && data !== old)
       fail($sformatf("%s: the word reads %08h, expected it unchanged at %08h", what, data, old));
+    else if (!core && at >= RING_REQUEST_AT && data !== value)
+      fail($sformatf("%s: the word reads %08h, expected the write of %08h performed", what, data, value));
     else if (data !== old && data !== value)
       fail($sformatf("%s: the word reads %08h, neither %08h nor %08h", what, data, old, value));
     $display("%s: %s%s", what, core ? (status == STATUS_ACCEPTED ? "accepted, " : "refused, ") : "",
@@ -1367,7 +1492,7 @@ module sector_logic_tb #(
 
   // review case R2-2: a ring reset in each ring cycle of a map readback, with the strobe stopped
   localparam int RESET_RING_CYCLES = 8;
-  localparam int FRAME_CUT_CYCLES = 6;
+  localparam int RESULT_LOST_CYCLES = 6;
 
   // The root gate counts as closed after four core cycles with no gated edge
   // and its enable low. An access left under the closed gate would never end,
@@ -1441,7 +1566,6 @@ module sector_logic_tb #(
         ring_idle(RESET_RING_CYCLES);
         #(skew);
         ring_rst_n = 1'b1;
-        ring_reset_released(12);
       end
     join
     if (echo[1][7:4] !== STATUS_ACCEPTED)
@@ -1506,13 +1630,15 @@ module sector_logic_tb #(
       ring_write(words[i], random.word(), 1'b1);
 
     // One reset in each ring cycle, until two after the first in which the
-    // read had completed. Resets up to FRAME_CUT_CYCLES after the status byte
-    // come before the node sees the frame end, so the frame is never executed.
+    // read had completed. The node enters reset at the second edge after the
+    // fall. Resets up to four cycles after the status byte cut the frame, and
+    // those up to RESULT_LOST_CYCLES clear the request within a ring cycle of
+    // its rise, long before an acknowledge can come back.
     while (first_completed < 0 || at <= first_completed + 2) begin
       cut_readback(at, target, previous, words, completed);
-      if (completed && at <= FRAME_CUT_CYCLES)
-        fail($sformatf("readback of %04h completed, but a reset %0d ring cycles after its status byte cut the frame",
-                       target, at));
+      if (completed && at <= RESULT_LOST_CYCLES)
+        fail($sformatf("readback of %04h completed, but a reset %0d ring cycles after its status byte %s", target,
+                       at, "withdrew the request before any acknowledge"));
       if (completed && first_completed < 0)
         first_completed = at;
       if (!completed && first_completed >= 0)
@@ -1570,6 +1696,790 @@ module sector_logic_tb #(
       fail($sformatf("status reads %0d dropped and %0d accepted, expected %0d and %0d", data[15:0], data[31:16],
                      dropped, accepted));
     $display("dropped strobe: %0d crossings accepted, %0d dropped", accepted, dropped);
+  endtask
+
+  // A ring reset released in time for edge k, with the hop byte of a control
+  // write sampled at edge k + hop_edge. The node samples from edge k+2, so the
+  // frame passes only when its hop byte comes at k+3 or later, after a low
+  // cycle. The reset is held for at least eight cycles before the release.
+  localparam int RELEASE_LEAD_CYCLES = 11;
+
+  task automatic release_around_frame(input logic [7:0] hop, input int hop_edge);
+    logic [7:0] bytes [$];
+    logic [7:0] echo [$];
+    logic [31:0] old;
+    logic [31:0] value;
+    realtime skew = real'(random.range(100, 800)) / 100.0 * 1ns;
+    bit passes = hop_edge >= 3;
+    bit executed = passes && hop == 8'd0;
+    string edge_name = (hop_edge < 0) ? $sformatf("k-%0d", -hop_edge) : $sformatf("k+%0d", hop_edge);
+    string what = $sformatf("hop count %0d with its hop byte at edge %s", hop, edge_name);
+    bit error;
+
+    model.read_register(ADDRESS_CONTROL, old, error);
+    do
+      value = random.word();
+    while (value[7:0] == old[7:0]);
+    frame_bytes(bytes, hop, COMMAND_WRITE, ADDRESS_CONTROL, value);
+    $display("%s: %s", what, executed ? "executed" : passes ? "forwarded" : "dropped");
+
+    @(negedge ring_domain_clk);
+    #(skew);
+    assert_ring_reset();
+    fork
+      begin
+        ring_idle(RELEASE_LEAD_CYCLES);
+        ring_send(bytes, echo);
+      end
+      begin
+        ring_idle(RELEASE_LEAD_CYCLES + 1 - hop_edge);
+        #(skew);
+        ring_rst_n = 1'b1;
+      end
+
+      // byte i is sampled at edge k + hop_edge + i, and byte 8 is the low cycle after the frame
+      begin
+        bit reported = 1'b0;
+
+        ring_idle(RELEASE_LEAD_CYCLES + 1);
+        for (int i = 0; i <= 8; i++) begin
+          bit in_reset = hop_edge + i <= 1;
+          bit data_checked = in_reset || i < 8;
+          logic frame_wanted = !in_reset && i < 8 && passes;
+          logic [7:0] data_wanted = in_reset ? 8'd0 : bytes[i % 8];
+
+          if (frame_wanted && i == 0)
+            data_wanted = hop - 8'd1;
+          else if (frame_wanted && i == 1 && hop == 8'd0)
+            data_wanted = {STATUS_ACCEPTED, COMMAND_WRITE};
+
+          @(negedge ring_domain_clk);
+          if (!reported && (ring_out_frame !== frame_wanted || data_checked && ring_out_data !== data_wanted)) begin
+            fail($sformatf("%s: byte %0d leaves with ring_out_frame %b data %02h, expected %b %02h", what, i,
+                           ring_out_frame, ring_out_data, frame_wanted, data_wanted));
+            reported = 1'b1;
+          end
+        end
+      end
+    join
+    ring_idle(2);
+
+    // the outcome is none after the ring reset unless this node executed the write
+    if (executed)
+      void'(issue_write(ADDRESS_CONTROL, value, 1'b0));
+    expect_outcome(executed ? STATUS_DONE : STATUS_NONE, what);
+    check_read(ADDRESS_CONTROL, 1'b1);
+  endtask
+
+  task automatic run_ring_reset_release();
+    for (int hop_edge = 4; hop_edge >= -8; hop_edge--) begin
+      release_around_frame(8'd0, hop_edge);
+      release_around_frame(8'(random.range(1, 254)), hop_edge);
+    end
+  endtask
+
+  // review case F-1: a ring reset asserted in each byte of a control write, at three phases of ring_clk
+  localparam realtime RING_RESET_LOW = 320ns;
+  localparam int REQUEST_EDGE = 8;
+
+  int open_performed = 0;
+  int open_dropped = 0;
+
+  // Byte i of the frame is sampled at edge i and the low cycle after it at
+  // edge 8, where a write to this node raises its request. ring_rst_n falls
+  // phase_ns from the edge of the given byte and is held for the minimum low
+  // time, so the release comes at the same phase.
+  task automatic assert_in_frame(input logic [7:0] hop, input int position, input real phase_ns);
+    logic [7:0] bytes [$];
+    logic [7:0] echo [$];
+    logic [31:0] old;
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] data;
+    int sample_edge = -1;
+    bit performed;
+    bit open;
+    bit error;
+    string side = (phase_ns < 0.0) ? "before" : "after";
+    string cycle = (position < 8) ? $sformatf("byte %0d", position) : "the low cycle";
+    string frame = (hop == 8'd0) ? "write to this node" : $sformatf("frame with hop count %0d", hop);
+    string what = $sformatf("ring reset %0.1f ns %s the edge of %s of a %s", phase_ns < 0.0 ? -phase_ns : phase_ns,
+                            side, cycle, frame);
+
+    model.read_register(ADDRESS_CONTROL, old, error);
+    do
+      value = random.word();
+    while (value[7:0] == old[7:0]);
+    model.write_register(ADDRESS_CONTROL, value, error);
+    model.read_register(ADDRESS_CONTROL, written, error);
+    model.write_register(ADDRESS_CONTROL, old, error);
+
+    frame_bytes(bytes, hop, COMMAND_WRITE, ADDRESS_CONTROL, value);
+    leaving_expected = bytes;
+    leaving_expected[0] = hop - 8'd1;
+    if (hop == 8'd0)
+      leaving_expected[1] = {STATUS_ACCEPTED, COMMAND_WRITE};
+    leaving_case = what;
+    frames_left = 0;
+    leaving.delete();
+
+    ring_idle(4);
+    leaving_watch = 1'b1;
+    fork
+      ring_send(bytes, echo);
+      begin
+        repeat (position + 1)
+          @(negedge ring_domain_clk);
+        #(20ns + phase_ns * 1ns);
+        assert_ring_reset();
+        #(RING_RESET_LOW);
+        ring_rst_n = 1'b1;
+      end
+
+      // the edge at which the bench's first synchronizer stage takes the low level
+      begin
+        @(negedge ring_domain_clk);
+        for (int i = 0; i < 16 && sample_edge < 0; i++) begin
+          @(posedge ring_domain_clk);
+          if (ring_rst_n === 1'b0)
+            sample_edge = i;
+        end
+        leaving_length = (sample_edge < 7) ? sample_edge + 1 : 8;
+      end
+    join
+    ring_idle(2);
+    leaving_watch = 1'b0;
+    if (frames_left != 1)
+      fail($sformatf("%s: %0d frames left the node, expected one", what, frames_left));
+
+    // the write is performed where its request rises at or before the first stage's edge
+    performed = hop == 8'd0 && REQUEST_EDGE <= sample_edge;
+    open = hop == 8'd0 && REQUEST_EDGE == sample_edge + 1;
+    ring_idle(4);
+    expect_outcome(STATUS_NONE, what);
+    if (open) begin
+      ring_read_raw(ADDRESS_CONTROL, data);
+      if (data !== old && data !== written)
+        fail($sformatf("%s: control reads %08h, neither the old %08h nor the new %08h", what, data, old, written));
+      if (data === written) begin
+        void'(issue_write(ADDRESS_CONTROL, value, 1'b0));
+        open_performed++;
+        $display("%s: request at the edge after the first stage took the reset, write performed", what);
+      end else begin
+        open_dropped++;
+        $display("%s: request at the edge after the first stage took the reset, write not performed", what);
+      end
+    end else begin
+      if (performed)
+        void'(issue_write(ADDRESS_CONTROL, value, 1'b0));
+      check_read(ADDRESS_CONTROL);
+    end
+  endtask
+
+  // sign-off's Verilator build leaves an unpacked array zero where its initializer calls a function
+  task automatic run_ring_reset_assert();
+    real phases [3] = '{17.5, -0.3, 0.2};
+    logic [7:0] hops [2];
+
+    hops[0] = 8'd0;
+    hops[1] = 8'(random.range(1, 254));
+    foreach (hops[h])
+      for (int position = 0; position <= 8; position++)
+        foreach (phases[p])
+          assert_in_frame(hops[h], position, phases[p]);
+    $display("ring reset assert: request at the edge after the first stage took the reset, %0d performed, %0d not",
+             open_performed, open_dropped);
+  endtask
+
+  // both resets during a ring access
+  localparam realtime BOTH_RESETS_LOW = 320ns;
+  localparam real BOTH_RESETS_LOW_NS = 320.0;
+  localparam real RING_SETUP_WINDOW_NS = 10.0;
+  localparam int FETCH_HOP_GAP = 20;
+
+  typedef enum int {
+    WRITE_FRAME,
+    WRITE_HANDSHAKE,
+    READ_FRAME,
+    READ_HANDSHAKE,
+    FETCH_FRAME
+  } access_phase_t;
+
+  int both_cases = 0;
+  int both_performed = 0;
+  int both_not_performed = 0;
+  int both_unobserved = 0;
+  int read_data_new = 0;
+  int read_data_old = 0;
+  int strobe_first_candidate = 0;
+  int strobe_second_candidate = 0;
+  int request_at_earliest = 0;
+  int request_refused_open = 0;
+  int request_dropped_open = 0;
+  int request_after_fetch = 0;
+
+  // clock edges in ns
+  function automatic real time_ns();
+    return $realtime / 1ns;
+  endfunction
+
+  function automatic real core_period();
+    return 2.0 * core_half / 1ns;
+  endfunction
+
+  function automatic real core_edge_time(longint number);
+    return (2.0 * real'(number) + 1.0) * core_half / 1ns;
+  endfunction
+
+  function automatic longint core_edge_after(real t);
+    return longint'($floor((t - core_half / 1ns) / core_period() + 1.0e-9)) + 1;
+  endfunction
+
+  function automatic real ring_edge_time(longint number);
+    return ring_phase / 1ns + 20.0 + RING_PERIOD_NS * real'(number);
+  endfunction
+
+  function automatic longint ring_edge_after(real t);
+    return longint'($floor((t - ring_phase / 1ns - 20.0) / RING_PERIOD_NS + 1.0e-9)) + 1;
+  endfunction
+
+  task automatic wait_until(real t);
+    if (t > time_ns())
+      #((t - time_ns()) * 1ns);
+  endtask
+
+  function automatic real random_ns(real low, real high);
+    return low + real'(random.range(0, int'((high - low) * 100.0))) / 100.0;
+  endfunction
+
+  // A reset change in the time step of an edge would race with that edge in
+  // the simulator, so falls and rises keep 30 ps away from their own clock.
+  function automatic bit near_edge(real t, bit core);
+    real next = core ? core_edge_time(core_edge_after(t - 0.03)) : ring_edge_time(ring_edge_after(t - 0.03));
+    return next - t < 0.03;
+  endfunction
+
+  function automatic real clear_of_edges(real t, bit core);
+    while (near_edge(t, core) || near_edge(t + BOTH_RESETS_LOW_NS, core))
+      t += 0.05;
+    return t;
+  endfunction
+
+  // From the frame's end: four core cycles for the request to reach the core,
+  // ten for the access, two ring cycles for the acknowledge to reach the node
+  // and one for it to drop the request, four core cycles for the core to see
+  // the request low and two ring cycles for the node to see the acknowledge low.
+  function automatic real handshake_span_ns();
+    return 18.0 * core_period() + 5.0 * RING_PERIOD_NS;
+  endfunction
+
+  // The first fall lies in the cycle (low, high]. Mode 0 drops both resets
+  // together, 1 the core reset first, 2 the ring reset first, 3 core_rst_n
+  // within 1 ns before a core_clk edge and 4 ring_rst_n within 1 ns before a
+  // ring_clk edge.
+  function automatic void plan_falls(input real low, input real high, input int mode, input bit ring_cycle,
+                                     output real core_fall, output real ring_fall, output string how);
+    real anchor = random_ns(low + 0.05, high - 0.05);
+    real lag = random_ns(0.5, 3.0 * RING_PERIOD_NS);
+    real lead = random_ns(0.15, 0.9);
+    longint core_edge;
+
+    case (mode)
+      0: begin
+        core_fall = anchor;
+        while (near_edge(core_fall, 1'b1) || near_edge(core_fall, 1'b0) ||
+               near_edge(core_fall + BOTH_RESETS_LOW_NS, 1'b1) || near_edge(core_fall + BOTH_RESETS_LOW_NS, 1'b0))
+          core_fall += 0.05;
+        ring_fall = core_fall;
+        how = "together";
+      end
+      1: begin
+        core_fall = clear_of_edges(anchor, 1'b1);
+        ring_fall = clear_of_edges(anchor + lag, 1'b0);
+        how = "core first";
+      end
+      2: begin
+        ring_fall = clear_of_edges(anchor, 1'b0);
+        core_fall = clear_of_edges(anchor + lag, 1'b1);
+        how = "ring first";
+      end
+      3: begin
+        core_edge = core_edge_after(low + 1.0);
+        if (ring_cycle && core_edge_time(core_edge + 3) <= high)
+          core_edge += random.range(0, 3);
+        else if (ring_cycle)
+          core_edge += random.range(0, 2);
+        core_fall = clear_of_edges(core_edge_time(core_edge) - lead, 1'b1);
+        ring_fall = clear_of_edges(random.chance(30) ? core_fall : core_fall + lag, 1'b0);
+        how = $sformatf("core_rst_n %0.2f ns before a core_clk edge", core_edge_time(core_edge_after(core_fall)) -
+                        core_fall);
+      end
+      default: begin
+        if (ring_cycle) begin
+          ring_fall = clear_of_edges(high - lead, 1'b0);
+          core_fall = clear_of_edges(random.chance(30) ? ring_fall : ring_fall + lag, 1'b1);
+        end else begin
+          core_fall = clear_of_edges(anchor, 1'b1);
+          ring_fall = clear_of_edges(ring_edge_time(ring_edge_after(anchor + 1.0)) - lead, 1'b0);
+        end
+        how = $sformatf("ring_rst_n %0.2f ns before a ring_clk edge", ring_edge_time(ring_edge_after(ring_fall)) -
+                        ring_fall);
+      end
+    endcase
+  endfunction
+
+  function automatic string describe_falls(real core_fall, real ring_fall, string origin, string how);
+    return $sformatf("core_rst_n falls at %0.2f ns and ring_rst_n at %0.2f ns %s (%s, ring minus core %0.2f ns)",
+                     core_fall, ring_fall, origin, how, ring_fall - core_fall);
+  endfunction
+
+  task automatic ring_send_watched(input logic [7:0] bytes [$], output logic [7:0] echo [$], output bit frames [$]);
+    echo.delete();
+    frames.delete();
+    for (int i = 0; i <= bytes.size(); i++) begin
+      @(negedge ring_domain_clk);
+      if (i > 0) begin
+        echo.push_back(ring_out_data);
+        frames.push_back(ring_out_frame === 1'b1);
+      end
+      if (i < bytes.size()) begin
+        ring_in_frame <= 1'b1;
+        ring_in_data <= bytes[i];
+      end else begin
+        ring_in_frame <= 1'b0;
+        ring_in_data <= 8'(random.word());
+      end
+    end
+  endtask
+
+  task automatic traffic_until(real end_ns);
+    int wait_cycles = random.range(0, 3);
+
+    while (time_ns() < end_ns)
+      if (wait_cycles == 0) begin
+        core_step(1'b1, make_crossing(random.range(0, 3), 15), 1'b0);
+        wait_cycles = random.range(1, 4) - 1;
+      end else begin
+        core_step(1'b0, '0, random.chance(50));
+        wait_cycles--;
+      end
+    core_step(1'b0, '0, 1'b0);
+  endtask
+
+  // Strobes are sampled at edges c1+1, c1+2 and c1+3, c1 being the first
+  // core_clk edge after the rise. The first stage takes the rise at c1 or
+  // c1+1, so the strobe at c1+1 is ignored and exactly one of the other two
+  // is accepted. The other is then ignored or dropped by the overrun rule.
+  task automatic first_strobes(input real rise_ns, output string report);
+    longint first = core_edge_after(rise_ns);
+    expected_result candidates [2];
+    bit seen [2];
+
+    wait_until(core_edge_time(first + 1) - 0.75 * core_period());
+    recorded_cycles.delete();
+    recording = 1'b1;
+    @(negedge core_clk);
+    hit_strobe <= 1'b1;
+    drive_hits(make_crossing(random.range(0, 3), 15));
+    for (int i = 0; i < 2; i++) begin
+      crossing_t crossing = make_crossing(random.range(0, 3), 15);
+      @(negedge core_clk);
+      drive_hits(crossing);
+      candidates[i] = new();
+      candidates[i].strobe_cycle = core_cycle;
+      candidates[i].output_cycle = core_cycle + LATENCY;
+      candidates[i].crossing = crossing;
+      candidates[i].number = 2'd0;
+      candidates[i].optional = 1'b1;
+      evaluate(candidates[i]);
+      expected.push_back(candidates[i]);
+    end
+    @(negedge core_clk);
+    hit_strobe <= 1'b0;
+    core_idle(LATENCY + 2);
+    recording = 1'b0;
+
+    foreach (seen[i]) begin
+      seen[i] = 1'b0;
+      foreach (recorded_cycles[n])
+        if (recorded_cycles[n] == candidates[i].output_cycle)
+          seen[i] = 1'b1;
+    end
+    if (seen[0] == seen[1])
+      fail($sformatf("strobes sampled at edges c1+2 and c1+3 after the core reset: %0d accepted, expected one",
+                     seen[0] + seen[1]));
+
+    model.count_crossing();
+    if (seen[0]) begin
+      model.count_overrun();
+      strobe_first_candidate++;
+      report = "strobe accepted at c1+2";
+    end else begin
+      strobe_second_candidate++;
+      report = "strobe accepted at c1+3";
+    end
+    have_accepted = 1'b1;
+    accepted_cycle = seen[0] ? candidates[0].strobe_cycle : candidates[1].strobe_cycle;
+    crossing_number = 2'd1;
+    core_state = RUNNING;
+  endtask
+
+  // The first write after the ring reset has its command byte at edge e+2
+  // for the earliest e that the open edges allow. A fetch sent first holds
+  // the edges from k+3 on, and the write then follows it directly.
+  task automatic first_ring_access(input real ring_rise, input real core_rise, input bit fetch_first,
+                                   input logic [15:0] address, output logic [3:0] outcome,
+                                   output logic [31:0] read_data, output string report);
+    longint k_min = ring_edge_after(ring_rise);
+    longint k_max = k_min + (ring_edge_time(k_min) - ring_rise <= RING_SETUP_WINDOW_NS);
+    longint c_first = core_edge_after(core_rise);
+    longint e_min = 0;
+    longint e_max = 0;
+    longint hop_edge;
+    logic [31:0] value = random.word();
+    logic [7:0] bytes [$];
+    logic [7:0] echo [$];
+    bit frames [$];
+    bit refused;
+    bit dropped;
+
+    // e for every combination of the open edges
+    for (longint c = c_first; c <= c_first + 1; c++)
+      for (longint k = k_min; k <= k_max; k++) begin
+        real ready = core_edge_time(c + 2);
+        longint seen = ring_edge_after(ready);
+        for (longint x = seen; x <= seen + (ring_edge_time(seen) - ready <= core_period()); x++) begin
+          longint e = (x > k + 2) ? x : k + 2;
+          if (e_min == 0 || e < e_min)
+            e_min = e;
+          if (e > e_max)
+            e_max = e;
+        end
+      end
+
+    hop_edge = e_min + 1;
+    report = "";
+    if (fetch_first) begin
+      wait_until(ring_edge_time(k_max + 3) - 30.0);
+      fetch(outcome, read_data);
+      if (outcome !== STATUS_NONE)
+        fail($sformatf("first fetch after both resets gives status %h, expected none", outcome));
+      report = $sformatf("fetch at k+%0d none, ", k_max + 3 - k_min);
+      if (hop_edge < k_max + 12) begin
+        hop_edge = k_max + 12;
+        request_after_fetch++;
+      end
+    end
+
+    frame_bytes(bytes, 8'd0, COMMAND_WRITE, address, value);
+    wait_until(ring_edge_time(hop_edge) - 30.0);
+    ring_send_watched(bytes, echo, frames);
+    dropped = frames[0] == 1'b0 && frames[1] == 1'b0;
+    refused = frames[1] && echo[1][7:4] == STATUS_REFUSED;
+    report = {report, $sformatf("write command byte at k+%0d (e+2 from k+%0d to k+%0d)", hop_edge + 1 - k_min,
+                                e_min + 2 - k_min, e_max + 2 - k_min)};
+    if (frames[1] && echo[1][7:4] == STATUS_ACCEPTED) begin
+      if (echo[0] !== 8'd255)
+        fail($sformatf("first write after both resets: hop count leaves as %0d", echo[0]));
+      if (hop_edge == e_min + 1)
+        request_at_earliest++;
+      report = {report, " accepted"};
+    end else if (refused && hop_edge + 1 < e_max + 2) begin
+      request_refused_open++;
+      report = {report, " refused inside the open edge, then accepted"};
+      request(COMMAND_WRITE, address, value, 1'b1);
+    end else if (dropped && hop_edge < k_max + 3) begin
+      request_dropped_open++;
+      report = {report, " dropped with its hop byte at k+3 of an open k, then accepted"};
+      request(COMMAND_WRITE, address, value, 1'b1);
+    end else begin
+      fail($sformatf("first write after both resets, command byte at k+%0d: frame %s, status %h",
+                     hop_edge + 1 - k_min, dropped ? "dropped" : "forwarded", echo[1][7:4]));
+      request(COMMAND_WRITE, address, value, 1'b0);
+    end
+    void'(issue_write(address, value, 1'b0));
+
+    fetch_settled(outcome, read_data);
+    if (outcome !== STATUS_DONE)
+      fail($sformatf("first write after both resets: fetch gives status %h, expected done", outcome));
+  endtask
+
+  task automatic both_resets_case(input int index, input access_phase_t phase, input int cycle, input int mode,
+                                  input bit fetch_first);
+    string phase_names [5] = '{"write frame", "write handshake", "read frame", "read handshake", "fetch frame"};
+    bit write = phase == WRITE_FRAME || phase == WRITE_HANDSHAKE;
+    bit ring_cycle = phase == WRITE_FRAME || phase == READ_FRAME || phase == FETCH_FRAME;
+    int kind = index % 4;
+    logic [15:0] target;
+    logic [15:0] first_address;
+    logic [15:0] taken [$];
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] previous_data;
+    logic [31:0] read_data;
+    logic [31:0] data;
+    logic [3:0] outcome;
+    logic [3:0] status = 4'h0;
+    logic [7:0] bytes [$];
+    logic [7:0] echo [$];
+    bit frames [$];
+    real hop_time;
+    real frame_end;
+    real low;
+    real high;
+    real core_fall;
+    real ring_fall;
+    longint j_min;
+    longint j_max;
+    longint request_edge;
+    bit may_perform;
+    bit error;
+    string how;
+    string strobe_report;
+    string ring_report;
+    string result;
+
+    // target words
+    case (kind)
+      0, 1: begin
+        target = fresh_address(taken, kind == 1);
+        ring_write(target, random.word());
+      end
+      2: target = ADDRESS_CONTROL;
+      default: target = ADDRESS_MASK + 16'(random.range(0, 32));
+    endcase
+    taken.push_back(target);
+    first_address = fresh_address(taken, random.chance(50));
+    model.read_register(target, old_word, error);
+    do
+      new_word = random.word();
+    while (new_word[7:0] == old_word[7:0]);
+
+    // traffic, then other read data
+    traffic(random.range(20, 120), 1, 4, 3, 15, 1'b1);
+    if (!write || !read_data_known)
+      check_read(old_word === sl_model_pkg::ID_VALUE ? ADDRESS_CONTROL : ADDRESS_ID);
+    previous_data = read_data_expected;
+    read_data_known = write;
+
+    // cycle of the first fall
+    ring_idle(2);
+    hop_time = time_ns() + 60.0;
+    frame_end = hop_time + 8.0 * RING_PERIOD_NS;
+    case (phase)
+      WRITE_FRAME, READ_FRAME: low = hop_time + RING_PERIOD_NS * real'(cycle - 1);
+      FETCH_FRAME: low = hop_time + RING_PERIOD_NS * real'(FETCH_HOP_GAP + cycle - 1);
+      default: low = core_edge_time(core_edge_after(frame_end)) + core_period() * real'(cycle - 1);
+    endcase
+    high = low + (ring_cycle ? RING_PERIOD_NS : core_period());
+    plan_falls(low, high, mode, ring_cycle, core_fall, ring_fall, how);
+
+    // performed at most where the request rose at edge j+1
+    j_min = ring_edge_after(ring_fall);
+    j_max = j_min + (ring_edge_time(j_min) - ring_fall <= RING_SETUP_WINDOW_NS);
+    request_edge = ring_edge_after(frame_end - 1.0);
+    may_perform = request_edge <= j_max + 1;
+
+    frame_bytes(bytes, 8'd0, write ? COMMAND_WRITE : COMMAND_READ, target, write ? new_word : random.word());
+    fork
+      traffic_until(core_fall + BOTH_RESETS_LOW_NS - 3.0 * core_period());
+      begin
+        ring_send_watched(bytes, echo, frames);
+        if (frames[1])
+          status = echo[1][7:4];
+        if (write && core_fall > time_ns())
+          void'(issue_write(target, new_word, 1'b1));
+        if (phase == FETCH_FRAME) begin
+          frame_bytes(bytes, 8'd0, COMMAND_FETCH, 16'(random.word()), random.word());
+          wait_until(hop_time + RING_PERIOD_NS * real'(FETCH_HOP_GAP) - 30.0);
+          ring_send_watched(bytes, echo, frames);
+        end
+      end
+      begin
+        wait_until(core_fall);
+        core_rst_n = 1'b0;
+        core_reset_asserted();
+        #(BOTH_RESETS_LOW);
+        core_rst_n = 1'b1;
+        first_strobes(core_fall + BOTH_RESETS_LOW_NS, strobe_report);
+      end
+      begin
+        wait_until(ring_fall);
+        ring_rst_n = 1'b0;
+        #(BOTH_RESETS_LOW);
+        ring_rst_n = 1'b1;
+        first_ring_access(ring_fall + BOTH_RESETS_LOW_NS, core_fall + BOTH_RESETS_LOW_NS, fetch_first, first_address,
+                          outcome, read_data, ring_report);
+      end
+    join
+    pending = 1'b0;
+
+    if (status != 4'h0 && !(status inside {STATUS_ACCEPTED, STATUS_REFUSED}))
+      fail($sformatf("case %0d: the %s got status %h", index, write ? "write" : "read", status));
+    if (status == STATUS_REFUSED)
+      may_perform = 1'b0;
+
+    // read data register
+    if (!write) begin
+      if (read_data !== previous_data && read_data !== old_word)
+        fail($sformatf("case %0d: read data %08h, neither the previous %08h nor the word read %08h", index,
+                       read_data, previous_data, old_word));
+      else if (read_data === old_word && !may_perform)
+        fail($sformatf("case %0d: read data holds the word read, but the request rose after edge j+1 or was refused",
+                       index));
+      else if (read_data !== old_word && phase == FETCH_FRAME)
+        fail($sformatf("case %0d: read data %08h after a completed read of %08h", index, read_data, old_word));
+      if (read_data === old_word) begin
+        read_data_new++;
+        result = "read data new";
+      end else begin
+        read_data_old++;
+        result = "read data old";
+      end
+      read_data_known = 1'b1;
+      read_data_expected = read_data;
+    end
+
+    // core registers and counters
+    check_read(ADDRESS_CONTROL);
+    check_read(ADDRESS_STATUS);
+    for (int word = MASK_WIRE_PIVOT / 32; word < (MASK_WIRE_PIVOT + WIRE_CHANNELS) / 32; word++)
+      check_read(ADDRESS_MASK + 16'(word));
+    if (kind == 3)
+      check_read(target);
+    check_read(first_address);
+
+    // whole or not at all
+    if (write && kind < 2) begin
+      ring_read_raw(target, data);
+      if (data !== old_word && data !== new_word)
+        fail($sformatf("case %0d: %04h reads %08h, neither the old %08h nor the new %08h", index, target, data,
+                       old_word, new_word));
+      else if (data === new_word && !may_perform)
+        fail($sformatf("case %0d: %04h reads the new word, but the request rose after edge j+1 or was refused",
+                       index, target));
+      if (kind == 1)
+        for (int copy = 0; copy < 4; copy++) begin
+          logic [31:0] copy_data;
+          ring_read_raw(ADDRESS_CONFIRM + 16'(512 * copy) + (target & 16'h01FF), copy_data);
+          if (copy_data !== data)
+            fail($sformatf("case %0d: confirmation copy %0d reads %08h, copy read first %08h", index, copy,
+                           copy_data, data));
+        end
+      model.write_register(target, data, error);
+      if (data === new_word) begin
+        both_performed++;
+        result = "performed";
+      end else begin
+        both_not_performed++;
+        result = "not performed";
+      end
+    end else if (write) begin
+      both_unobserved++;
+      result = "register at its reset value";
+    end
+
+    both_cases++;
+    $display("case %0d: %s %s %0d at %04h, %s; %s; %s; %s", index, phase_names[phase],
+             ring_cycle ? "ring cycle" : "core cycle", cycle, target,
+             describe_falls(core_fall - hop_time, ring_fall - hop_time, "from the hop byte", how), result,
+             strobe_report, ring_report);
+
+    // new random configuration
+    fork
+      traffic(random.range(100, 200), 2, 4, 3, 15, 1'b1);
+      begin
+        ring_write(ADDRESS_CONTROL, {24'(random.word()), 4'(random.range(5, 10)), 4'(random.range(1, 3))});
+        for (int word = MASK_WIRE_PIVOT / 32; word < (MASK_WIRE_PIVOT + WIRE_CHANNELS) / 32; word++)
+          ring_write(ADDRESS_MASK + 16'(word), mask_word(word));
+        if (kind == 3)
+          ring_write(target, mask_word(int'(target - ADDRESS_MASK)));
+      end
+    join
+  endtask
+
+  // both resets at power-up, from the design's own start state
+  task automatic power_up_case(input int mode);
+    logic [15:0] first_address = spare_address();
+    logic [31:0] read_data;
+    logic [3:0] outcome;
+    real low = time_ns() + random_ns(60.0, 200.0);
+    real core_fall;
+    real ring_fall;
+    string how;
+    string strobe_report;
+    string ring_report;
+
+    set_rows('{});
+    plan_falls(low, low + RING_PERIOD_NS, mode, 1'b1, core_fall, ring_fall, how);
+    fork
+      begin
+        wait_until(core_fall);
+        core_rst_n = 1'b0;
+        core_reset_asserted();
+        #(5.0 * core_period() * 1ns);
+        judging = 1'b1;
+        #(BOTH_RESETS_LOW - 5.0 * core_period() * 1ns);
+        core_rst_n = 1'b1;
+        first_strobes(core_fall + BOTH_RESETS_LOW_NS, strobe_report);
+      end
+      begin
+        wait_until(ring_fall);
+        ring_rst_n = 1'b0;
+        #(BOTH_RESETS_LOW);
+        ring_rst_n = 1'b1;
+        first_ring_access(ring_fall + BOTH_RESETS_LOW_NS, core_fall + BOTH_RESETS_LOW_NS, 1'b1, first_address,
+                          outcome, read_data, ring_report);
+      end
+    join
+    read_data_known = 1'b1;
+    read_data_expected = read_data;
+
+    check_read(ADDRESS_ID);
+    check_read(ADDRESS_CONTROL);
+    check_read(ADDRESS_STATUS);
+    for (int word = 0; word < MASK_WORDS; word++)
+      check_read(ADDRESS_MASK + 16'(word));
+    check_read(first_address);
+    both_cases++;
+    $display("case 0: power-up, %s; %s; %s", describe_falls(core_fall, ring_fall, "from time 0", how),
+             strobe_report, ring_report);
+  endtask
+
+  task automatic run_both_resets_transfer();
+    int span = int'($ceil(handshake_span_ns() / core_period()));
+    int mode_start = random.range(0, 4);
+    int order_start = random.range(0, 1);
+    int index = 1;
+    int cycles [5];
+
+    $display("handshake span %0d core cycles from the frame's end (%0.1f ns)", span, handshake_span_ns());
+    power_up_case(mode_start);
+
+    seed_rows();
+    configure(random.range(1, 3), random.range(5, 10), 1'b1, 4);
+    load_maps();
+
+    cycles = '{9, span, 9, span, 9};
+    for (int phase = WRITE_FRAME; phase <= FETCH_FRAME; phase++)
+      for (int cycle = 0; cycle < cycles[phase]; cycle++) begin
+        both_resets_case(index, access_phase_t'(phase), cycle, (index + mode_start) % 5,
+                         (index + order_start) % 2 == 1);
+        index++;
+      end
+
+    drain();
+    check_counters("both resets");
+    $display("both resets: %0d cases, %0d memory writes performed, %0d not, %0d register writes", both_cases,
+             both_performed, both_not_performed, both_unobserved);
+    $display("both resets: %0d reads left the word read in the read data register, %0d the word before",
+             read_data_new, read_data_old);
+    $display("both resets: first strobe accepted at c1+2 in %0d cases and at c1+3 in %0d", strobe_first_candidate,
+             strobe_second_candidate);
+    $display("both resets: first write accepted at the earliest edge in %0d cases, refused in an open edge in %0d",
+             request_at_earliest, request_refused_open);
+    $display("both resets: first write dropped in an open edge in %0d cases, sent behind the fetch in %0d",
+             request_dropped_open, request_after_fetch);
   endtask
 
   // coincidence sweep
@@ -1769,8 +2679,18 @@ module sector_logic_tb #(
       fail($sformatf("PIVOT_PASSES = %0d needs BENCH_INSIDE, without which the design keeps its own pass count",
                      PIVOT_PASSES));
 
+    // both resets start released, over the design's own start state
+    if (test_name == "both_resets_transfer") begin
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      ring_reset_first = 1'b1;
+      ring_reset_second = 1'b1;
+      ring_judged = 1'b0;
+    end
+
     run_clocks();
-    start_up();
+    if (test_name != "both_resets_transfer")
+      start_up();
 
     case (test_name)
       "workload": run_workload();
@@ -1784,6 +2704,9 @@ module sector_logic_tb #(
       "test_mode": run_test_mode();
       "readback_reset": run_readback_reset();
       "dropped_strobe": run_dropped_strobe();
+      "ring_reset_release": run_ring_reset_release();
+      "ring_reset_assert": run_ring_reset_assert();
+      "both_resets_transfer": run_both_resets_transfer();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1800,7 +2723,7 @@ module sector_logic_tb #(
 
   // watchdog
   initial begin
-    #(3ms);
+    #($test$plusargs("test=both_resets_transfer") ? 20ms : 3ms);
     $display("BENCH FAIL watchdog at %0.1f ns", $realtime / 1ns);
     $finish;
   end

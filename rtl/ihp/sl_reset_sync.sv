@@ -1,6 +1,4 @@
-module sl_reset_sync #(
-  parameter bit SYNC_ASSERT = 1'b0
-) (
+module sl_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
@@ -15,37 +13,22 @@ module sl_reset_sync #(
     .L_HI (tie_high)
   );
 
-  // with SYNC_ASSERT the raw reset is sampled as data, and the reset pin is
-  // tied off because the kit has no flop without one
-  if (SYNC_ASSERT) begin : g_sync_assert
-    sg13g2_dfrbpq_1 u_first (
-      .CLK     (clk),
-      .D       (rst_n),
-      .RESET_B (tie_high),
-      .Q       (first)
-    );
+  // the raw reset is sampled as data, so the domain enters reset at a clock
+  // edge as well as leaving it at one; the reset pins are tied off because
+  // the kit has no flop without one
+  sg13g2_dfrbpq_1 u_first (
+    .CLK     (clk),
+    .D       (rst_n),
+    .RESET_B (tie_high),
+    .Q       (first)
+  );
 
-    sg13g2_dfrbpq_1 u_second (
-      .CLK     (clk),
-      .D       (first),
-      .RESET_B (tie_high),
-      .Q       (second)
-    );
-  end else begin : g_async_assert
-    sg13g2_dfrbpq_1 u_first (
-      .CLK     (clk),
-      .D       (tie_high),
-      .RESET_B (rst_n),
-      .Q       (first)
-    );
-
-    sg13g2_dfrbpq_1 u_second (
-      .CLK     (clk),
-      .D       (first),
-      .RESET_B (rst_n),
-      .Q       (second)
-    );
-  end
+  sg13g2_dfrbpq_1 u_second (
+    .CLK     (clk),
+    .D       (first),
+    .RESET_B (tie_high),
+    .Q       (second)
+  );
 
   // test mode takes the reset straight from the port
   sg13g2_mux2_2 u_bypass (

@@ -7,6 +7,7 @@ module reference_tb;
   localparam int MAX_REPORTS = 10;
   localparam int DRAIN_CYCLES = 40;
   localparam int RING_GAP = 6;
+  localparam int RESET_LEAD = 10;
 
   // shared inputs
   logic         core_clk = 1'b0;
@@ -134,6 +135,11 @@ module reference_tb;
   int unsigned refusals = 0;
   int unsigned stimulus_errors = 0;
   int unsigned reports = 0;
+  int unsigned releases = 0;
+  int unsigned assertions = 0;
+  int unsigned workload_core_cycles = 0;
+  int unsigned workload_ring_cycles = 0;
+  int unsigned workload_mismatches = 0;
   bit out_of_reset = 1'b0;
 
   // clocks
@@ -199,11 +205,11 @@ module reference_tb;
   endtask
 
   task automatic send_frame(input logic [3:0] command, input logic [15:0] address, input logic [31:0] data,
-                            output logic [3:0] status, output logic [31:0] returned);
+                            output logic [3:0] status, output logic [31:0] returned, input logic [7:0] hop = 8'd0);
     logic [7:0] bytes [8];
     logic [7:0] echo [8];
 
-    bytes = '{8'd0, {4'h0, command}, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0]};
+    bytes = '{hop, {4'h0, command}, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0]};
     for (int i = 0; i <= 8; i++) begin
       @(negedge ring_clk);
       if (i > 0)
@@ -305,7 +311,7 @@ module reference_tb;
 
     request(COMMAND_READ, ADDRESS_ID, 32'd0);
     fetch(outcome, data);
-    if (outcome !== STATUS_DONE || data !== BLOCK_ID)
+    if (outcome !== STATUS_DONE || data !== 32'h534C_0200)
       stimulus_error($sformatf("id read gives status %h and %08h", outcome, data));
     ring_write(ADDRESS_CONTROL, 32'h0000_0082);
     for (int word = 0; word < MASK_WIRE_PIVOT / 32; word += 5)
@@ -422,6 +428,100 @@ module reference_tb;
     ring_read(ADDRESS_STATUS);
   endtask
 
+  // ring run
+  task automatic read_control(output logic [31:0] data);
+    logic [3:0] outcome;
+
+    request(COMMAND_READ, ADDRESS_CONTROL, 32'd0);
+    fetch(outcome, data);
+    if (outcome !== STATUS_DONE)
+      stimulus_error($sformatf("control read ends with status %h", outcome));
+  endtask
+
+  // cycle 0 is the one in which the hop byte arrives, and the reset is held
+  // low for RESET_LEAD + 1 + cycle ring cycles, never below the eight required
+  task automatic release_in_frame(input logic [7:0] hop, input logic [31:0] control, input int cycle);
+    logic [3:0] status;
+    logic [31:0] returned;
+
+    #3.1 ring_rst_n = 1'b0;
+    fork
+      begin
+        ring_idle(RESET_LEAD + 1 + cycle);
+        #3.1 ring_rst_n = 1'b1;
+      end
+      begin
+        ring_idle(RESET_LEAD);
+        send_frame(COMMAND_WRITE, ADDRESS_CONTROL, control, status, returned, hop);
+      end
+    join
+    releases++;
+  endtask
+
+  // ring_rst_n falls phase ns from the edge that samples the given byte (8 is
+  // the low cycle after the frame) and is held for the minimum of 320 ns
+  task automatic assert_in_frame(input logic [7:0] hop, input logic [31:0] control, input int position,
+                                 input real phase);
+    logic [3:0] status;
+    logic [31:0] returned;
+
+    fork
+      send_frame(COMMAND_WRITE, ADDRESS_CONTROL, control, status, returned, hop);
+      begin
+        repeat (position + 1)
+          @(negedge ring_clk);
+        #(20.0 + phase) ring_rst_n = 1'b0;
+        #320.0 ring_rst_n = 1'b1;
+      end
+    join
+    assertions++;
+  endtask
+
+  // a control write with hop counts 0 and 1, the reset released from three
+  // cycles before the hop byte to the low cycle after the last byte
+  task automatic ring_run();
+    logic [31:0] control;
+    logic [31:0] value;
+    logic [31:0] data;
+
+    read_control(control);
+    for (int hop = 0; hop < 2; hop++)
+      for (int cycle = -3; cycle <= 8; cycle++) begin
+        value = control ^ 32'h0000_00ff;
+        release_in_frame(8'(hop), value, cycle);
+        ring_idle(RING_GAP);
+
+        // only a frame whose hop byte follows a sampled low cycle is executed
+        if (hop == 0 && cycle < -2)
+          control = value;
+        read_control(data);
+        if (data !== control)
+          stimulus_error($sformatf("control reads %08h after a release in cycle %0d of a hop %0d frame, not %08h",
+                                   data, cycle, hop, control));
+      end
+
+    // The node enters reset at the second edge after the fall. Mid-period,
+    // just before an edge and just after one, the frame is cut and never
+    // executed. Just before the edge of the low cycle the request has risen,
+    // and the write to this node is performed.
+    for (int hop = 0; hop < 2; hop++)
+      for (int turn = 0; turn < 4; turn++) begin
+        int positions [4] = '{1, 3, 5, 8};
+        real phases [4] = '{17.5, -0.3, 0.2, -0.3};
+
+        value = control ^ 32'h0000_00ff;
+        assert_in_frame(8'(hop), value, positions[turn], phases[turn]);
+        ring_idle(RING_GAP);
+
+        if (hop == 0 && positions[turn] == 8)
+          control = value;
+        read_control(data);
+        if (data !== control)
+          stimulus_error($sformatf("control reads %08h after a reset %0.1f ns from byte %0d of a hop %0d frame, not %08h",
+                                   data, phases[turn], positions[turn], hop, control));
+      end
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("system_cycles=%d", system_cycles));
@@ -462,11 +562,21 @@ module reference_tb;
       @(negedge core_clk);
     ring_read(window_address(0, 0, 0));
     ring_idle(4);
+    workload_core_cycles = core_cycles;
+    workload_ring_cycles = ring_cycles;
+    workload_mismatches = core_mismatches + ring_mismatches;
+
+    // ring resets released around frames, after the workload
+    ring_run();
+    ring_idle(4);
 
     $display("reference: %0d crossings, %0d results, %0d first and %0d second candidates valid",
              crossings, strobes, first_valid, second_valid);
     $display("reference: %0d core cycles and %0d ring cycles compared, %0d mismatches",
-             core_cycles, ring_cycles, core_mismatches + ring_mismatches);
+             workload_core_cycles, workload_ring_cycles, workload_mismatches);
+    $display("reference: %0d core cycles and %0d ring cycles compared in the ring run of %0d releases and %0d assertions, %0d mismatches",
+             core_cycles - workload_core_cycles, ring_cycles - workload_ring_cycles, releases, assertions,
+             core_mismatches + ring_mismatches - workload_mismatches);
     if (core_mismatches + ring_mismatches != 0)
       $display("reference: FAIL, %0d candidate and %0d ring output mismatches", core_mismatches, ring_mismatches);
     else if (unknown_cycles != 0)
