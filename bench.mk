@@ -5,6 +5,10 @@ BENCH_LINES := '^test \|^FIGURE\|^BENCH\|^readback of\|crossings accepted'
 
 .PHONY: bench-gate bench-gate-bad bench-two-pass bench-two-pass-bad
 
+# the bench's own runs in make signoff, and their bad cases
+BENCH_OWN_CHECKS := bench-gate bench-two-pass
+BENCH_OWN_CHECK_BAD := bench-gate-bad bench-two-pass-bad
+
 # BENCH_INSIDE builds the pass count and the root gate probe, which sign-off's bench can't hold
 # $(call bench_run,LOG,RTL FILES,PIVOT PASSES,PLUSARGS)
 bench_run = $(call simulate,sector_logic_tb,-f $(CELL_MODELS) $(2) $(BENCH_FILES) $(call sim_define,BENCH_INSIDE) \

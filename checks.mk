@@ -4,7 +4,7 @@ CHECK_ENV := VIEWS=$(VIEWS)
 LAYOUT_DEF := $(firstword $(wildcard $(LAYOUT)/final.def) $(LAYOUT)/placed.def)
 
 .PHONY: checks check-xprop check-xprop-bad check-scan check-scan-bad check-skew check-skew-bad check-sram-slew check-sram-slew-bad \
-  check-idle check-idle-bad
+  check-idle check-idle-bad check-ring-reset-output check-ring-reset-output-bad
 
 checks: check-xprop check-scan check-skew check-sram-slew check-idle
 
@@ -178,3 +178,44 @@ check-sram-slew-bad: tests/cases/sram_weak_driver.tcl $(SRAM_VIEWS)
 	  SKEW_CORNERS=ss_100C_1v60
 	grep -q '^sram slew: FAIL at ss_100C_1v60, [1-9][0-9]* inputs over' $(CHECKS)/sram_slew_bad/ss_100C_1v60.log
 	@echo "check-sram-slew failed on the layout with a weakened address driver, as it must"
+
+# the path from the ring reset synchronizer through the clear arcs of the ring
+# output registers to ring_out_*, on the extraction of the layout
+RING_OUTPUT_DEF ?= $(LAYOUT)/final.def
+RING_OUTPUT_EXTRACTION ?= $(LAYOUT)/final_extraction.sha256
+RING_OUTPUT_SDC ?= $(FUNC_SDC)
+RING_OUTPUT_BUDGET ?= 16.0
+RING_OUTPUT_DIR ?= $(CHECKS)/ring_reset_output
+RING_OUTPUT_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+check-ring-reset-output: scripts/ring_reset_output.tcl scripts/extraction_of.sh $(RING_OUTPUT_SDC) $(SRAM_VIEWS)
+	@mkdir -p $(RING_OUTPUT_DIR)
+	@test -f $(RING_OUTPUT_DEF) || { echo "no layout $(RING_OUTPUT_DEF)"; exit 1; }
+	@echo "layout $(RING_OUTPUT_DEF), constraints $(RING_OUTPUT_SDC)"
+	@failed=0; \
+	for corner in $(RING_OUTPUT_CORNERS); do \
+	  spef=$$(scripts/extraction_of.sh $(RING_OUTPUT_DEF) $(RING_OUTPUT_EXTRACTION) $(call rc_of,$$corner)); \
+	  if [ -z "$$spef" ]; then echo "no extraction of $(RING_OUTPUT_DEF) at $$corner"; failed=1; continue; fi; \
+	  $(CHECK_ENV) DEF=$(RING_OUTPUT_DEF) CORNER=$$corner SPEF=$$spef SDC=$(RING_OUTPUT_SDC) \
+	    RING_OUTPUT_BUDGET=$(RING_OUTPUT_BUDGET) $(PNR) -exit scripts/ring_reset_output.tcl \
+	    > $(RING_OUTPUT_DIR)/$$corner.log 2>&1; \
+	  status=$$?; grep -h '^corner\|^paths without\|^FIGURE\|^ring reset output' $(RING_OUTPUT_DIR)/$$corner.log; \
+	  test $$status -eq 0 && grep -q '^ring reset output: PASS$$' $(RING_OUTPUT_DIR)/$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+# the check must fail where the ring outputs' budget leaves no room, with an
+# output delay of 39 ns in a copy of the constraints
+RING_OUTPUT_BAD := $(CHECKS)/ring_reset_output_bad
+
+$(RING_OUTPUT_BAD)/func.sdc: $(FUNC_SDC) constraints/electrical.sdc
+	@mkdir -p $(@D)
+	cp constraints/electrical.sdc $(@D)/
+	sed 's/^\(set_output_delay .* -max \)16\.0\( \[get_ports ring_out_\*\]\)$$/\139.0\2/' $< > $@
+	grep -q '^set_output_delay .* -max 39\.0 \[get_ports ring_out_\*\]$$' $@
+
+check-ring-reset-output-bad: $(RING_OUTPUT_BAD)/func.sdc
+	! $(MAKE) --no-print-directory check-ring-reset-output RING_OUTPUT_SDC=$< RING_OUTPUT_BUDGET=39.0 \
+	  RING_OUTPUT_DIR=$(RING_OUTPUT_BAD) RING_OUTPUT_CORNERS=ss_100C_1v60
+	grep -q '^ring reset output: FAIL, negative slack at ss_100C_1v60$$' $(RING_OUTPUT_BAD)/ss_100C_1v60.log
+	@echo "check-ring-reset-output failed on the ring output budget of 39 ns, as it must"

@@ -116,7 +116,7 @@ doc/images/placement.png: $(LAYOUT)/placed.def flow/picture.tcl
 	  || { tail -20 $(LAYOUT)/picture.log; exit 1; }
 
 # the picture shows the layout of the current release
-PICTURE_DEF ?= $(RESET_ECO_LAYOUT)/final.def
+PICTURE_DEF ?= $(LAYOUT)/final.def
 
 layout-picture: doc/images/layout.png
 

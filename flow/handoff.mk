@@ -1,17 +1,14 @@
-# the views of the current release, from the layout of its metal-only change;
-# HANDOFF_SOURCE=$(LAYOUT) HANDOFF_SDC_func=$(FUNC_SDC) HANDOFF=$(BUILD)/handoff_1_0 gives those
-# of release 1.0, and HANDOFF_SOURCE=$(ECO_LAYOUT) with the same constraints those of release 1.1
-HANDOFF_SOURCE ?= $(RESET_ECO_LAYOUT)
+HANDOFF_SOURCE ?= $(LAYOUT)
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_BAD ?= $(BUILD)/handoff_bad
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_EXTREMES := max nom min
 HANDOFF_MODES := func shift capture
-HANDOFF_SDC_func ?= $(RESET_ECO_FUNC_SDC)
+HANDOFF_SDC_func ?= $(FUNC_SDC)
 HANDOFF_SDC_shift := $(SHIFT_SDC)
 HANDOFF_SDC_capture := $(CAPTURE_SDC)
-HANDOFF_CONFIG ?= $(RESET_ECO_SIGNOFF_CONFIG)
+HANDOFF_CONFIG ?= $(SIGNOFF_CONFIG)
 HANDOFF_ENV := $(LAYOUT_ENV) LAYOUT=$(HANDOFF_SOURCE) HANDOFF=$(HANDOFF) THREADS=$(HANDOFF_THREADS)
 
 HANDOFF_LAYOUT := $(HANDOFF)/sector_logic.lef $(HANDOFF)/sector_logic.v $(HANDOFF)/sector_logic_pwr.v
@@ -25,7 +22,7 @@ HANDOFF_MODEL_SOURCES := $(HANDOFF_SDC_func) constraints/electrical.sdc
 HANDOFF_MODEL_SDC := $(HANDOFF)/model_constraints/$(notdir $(HANDOFF_SDC_func))
 HANDOFF_SPEF_SOURCES := $(HANDOFF_EXTREMES:%=$(HANDOFF_SOURCE)/final_%.spef)
 
-.PHONY: handoff check-handoff check-handoff-bad
+.PHONY: handoff check-handoff check-handoff-bad check-handoff-constraints-bad
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
@@ -101,3 +98,23 @@ check-handoff-bad: $(HANDOFF_BAD)/sector_logic.lef
 	grep -q '^FAIL  every pin shape of the GDS is drawn on datatype 20 as well, not on 70/16$$' \
 	  $(HANDOFF_BAD)/check_handoff.log
 	@echo "check-handoff failed on the copy with a pin missing, the slow model as the fast one and met3 pins undrawn, as it must"
+
+# views written from constraints that bound ring_rst_n at a whole ring period,
+# as those of release 1.0 did, must fail the hand-off check
+HANDOFF_OLD_CONSTRAINTS := $(BUILD)/handoff_old_constraints
+HANDOFF_OLD_SDC := $(HANDOFF_OLD_CONSTRAINTS)/constraints/func.sdc
+
+$(HANDOFF_OLD_SDC): $(FUNC_SDC) constraints/electrical.sdc
+	@mkdir -p $(@D)
+	cp constraints/electrical.sdc $(@D)/
+	sed 's/^set_max_delay 10\.0 \(-ignore_clock_latency -from \[get_ports ring_rst_n\]\)$$/set_max_delay 40.0 \1/' $< > $@
+	grep -q '^set_max_delay 40\.0 -ignore_clock_latency -from \[get_ports ring_rst_n\]$$' $@
+
+check-handoff-constraints-bad: $(HANDOFF_OLD_SDC)
+	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_OLD_CONSTRAINTS) HANDOFF_SDC_func=$(HANDOFF_OLD_SDC) > /dev/null
+	! $(MAKE) --no-print-directory check-handoff HANDOFF=$(HANDOFF_OLD_CONSTRAINTS) HANDOFF_SDC_func=$(HANDOFF_OLD_SDC)
+	grep -q '^FAIL  sector_logic_ss_100C_1v60.lib written from $(FUNC_SDC) as sign-off reads it for func, not from $(HANDOFF_OLD_SDC)$$' \
+	  $(HANDOFF_OLD_CONSTRAINTS)/check_handoff.log
+	grep -q '^FAIL  sector_logic_func.sdc bounds ring_rst_n to 40.0 ns, as sign-off does$$' \
+	  $(HANDOFF_OLD_CONSTRAINTS)/check_handoff.log
+	@echo "check-handoff failed on the views written from constraints that bound ring_rst_n at 40 ns, as it must"

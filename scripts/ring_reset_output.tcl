@@ -16,7 +16,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-set start [get_pins -quiet u_ring_reset_sync.g_async_assert.u_second/CLK]
+set start [get_pins -quiet u_ring_reset_sync.u_second/CLK]
 set outputs [get_ports -quiet ring_out_*]
 if {[llength $start] != 1 || [llength $outputs] != 9} {
   puts "ring reset output: FAIL, [llength $start] synchronizer second stages and [llength $outputs] ring outputs found"

@@ -38,10 +38,10 @@ module scan_shift_tb;
 
   // the reset synchronizers sit on the chains as plain data in test mode
   logic [3:0] reset_stages;
-  assign reset_stages = {dut.\u_core_reset_sync.g_sync_assert.u_first .Q,
-                         dut.\u_core_reset_sync.g_sync_assert.u_second .Q,
-                         dut.\u_ring_reset_sync.g_async_assert.u_first .Q,
-                         dut.\u_ring_reset_sync.g_async_assert.u_second .Q};
+  assign reset_stages = {dut.\u_core_reset_sync.u_first .Q,
+                         dut.\u_core_reset_sync.u_second .Q,
+                         dut.\u_ring_reset_sync.u_first .Q,
+                         dut.\u_ring_reset_sync.u_second .Q};
   logic [3:0] reset_seen_0 = '0;
   logic [3:0] reset_seen_1 = '0;
 
