@@ -2,7 +2,7 @@ REFERENCE_DIR ?= $(BUILD)/reference
 REFERENCE_SKY130 ?= $(LAYOUT)/final.v
 REFERENCE_THREADS ?= 4
 
-RTL_IHP := rtl/ihp/sl_sram_512x32.sv rtl/ihp/sl_clock_gate.sv rtl/ihp/sl_clock_mux.sv rtl/ihp/sl_sync.sv rtl/ihp/sl_reset_sync.sv
+RTL_IHP := rtl/ihp/sl_sram_512x32.sv rtl/ihp/sl_clock_gate.sv rtl/ihp/sl_clock_mux.sv rtl/ihp/sl_sync.sv rtl/ihp/sl_reset_sync.sv rtl/ihp/sl_revision.sv
 RTL_REFERENCE ?= rtl/sl_pkg.sv $(RTL_IHP) $(RTL_UNITS) rtl/sector_logic.sv
 
 REFERENCE_TB ?= tests/reference/reference_tb.sv
