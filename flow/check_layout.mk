@@ -22,7 +22,7 @@ check-layout: flow/check_layout.tcl flow/settings/floorplan.tcl $(TIMING_INPUTS)
 	  test $$status -eq 0 && tail -1 $(CHECK_LAYOUT_DIR)/check_layout.log | grep -q '^layout check: PASS$$'
 
 # the check must fail on a copy with one net's wires removed, one register's
-# VGND pin open and one sram off the grid
+# VGND pin open, one sram off the grid and one revision bit rewired
 check-layout-bad: tests/cases/layout_bad.tcl
 	@mkdir -p $(CHECK_LAYOUT_BAD)
 	DB=$(CHECK_LAYOUT_DB) BAD_DB=$(CHECK_LAYOUT_BAD)/final.odb $(PNR) -exit tests/cases/layout_bad.tcl \
@@ -32,8 +32,9 @@ check-layout-bad: tests/cases/layout_bad.tcl
 	grep -q '^FAIL  [1-9][0-9]* of [0-9]* signal nets unrouted' $(CHECK_LAYOUT_BAD)/check_layout.log
 	grep -q '^FAIL  [1-9][0-9]* of [0-9]* supply pins off VPWR and VGND: .*/VGND (open)' $(CHECK_LAYOUT_BAD)/check_layout.log
 	grep -q '^FAIL  [1-9][0-9]* srams off the placement grid' $(CHECK_LAYOUT_BAD)/check_layout.log
+	grep -q '^FAIL  revision tie cells give 0x01, the sources 0x00$$' $(CHECK_LAYOUT_BAD)/check_layout.log
 	tail -1 $(CHECK_LAYOUT_BAD)/check_layout.log | grep -q '^layout check: FAIL, .*sram off the placement grid, .*supply pins off their net, .*unrouted nets'
-	@echo "check-layout failed on the copy with an unrouted net, an open VGND pin and an sram off the grid, as it must"
+	@echo "check-layout failed on the copy with an unrouted net, an open VGND pin, an sram off the grid and a revision bit rewired, as it must"
 
 # the power sources of the sign-off configuration are generated from the feed
 # points of the floorplan, and check-layout compares the two

@@ -291,6 +291,44 @@ check [expr {[llength $spef_warnings] == 0}] \
   "[llength $spef_warnings] warnings reading the parasitics[first [lrange $spef_warnings 0 0]]" \
   "parasitics that do not match the database"
 
+# the minor revision, one tie cell a bit, each bit's loads on the pin that the
+# sources give and none on the other, so that a metal-only change can rewire it
+set file [open rtl/sl_pkg.sv]
+set package [read $file]
+close $file
+if {![regexp {REVISION_MINOR = 8'h([0-9A-Fa-f]{2});} $package -> minor]} {
+  set minor ""
+}
+check [expr {$minor ne ""}] "minor revision in rtl/sl_pkg.sv: [expr {$minor ne {} ? "0x$minor" : {not found}}]" \
+  "no minor revision in the sources"
+set revision 0
+set faults {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set tie [$block findInst "u_revision.g_bit\\\[$bit\\\].u_tie"]
+  if {$tie eq "NULL" || [[$tie getMaster] getName] ne $tie_cell} {
+    lappend faults "bit $bit has no $tie_cell"
+    continue
+  }
+  set loaded {}
+  foreach pin {HI LO} {
+    set net [[$tie findITerm $pin] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend loaded $pin
+    }
+  }
+  if {$loaded eq "HI"} {
+    set revision [expr {$revision | (1 << $bit)}]
+  } elseif {$loaded ne "LO"} {
+    lappend faults "bit $bit loads [expr {[llength $loaded] ? [join $loaded { and }] : {no pin}}]"
+  }
+}
+check [expr {[llength $faults] == 0}] "8 revision tie cells, each with the loads on one pin[first $faults]" \
+  "revision tie cells not one a bit"
+if {$minor ne ""} {
+  check [expr {$revision == "0x$minor"}] [format "revision tie cells give 0x%02X, the sources 0x%s" $revision $minor] \
+    "revision tie cells differ from the sources"
+}
+
 # a driver whose output is left open needs no parasitics
 tee -quiet -variable annotation_log {report_parasitic_annotation -report_unannotated}
 set bare {}

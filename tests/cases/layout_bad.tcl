@@ -26,4 +26,17 @@ $sram setLocation [expr {$x + 1}] $y
 $sram setPlacementStatus $status
 puts "layout_bad: [$sram getName] moved to [$sram getLocation]"
 
+# the load of revision bit 0 moved from the LO to the HI pin of its tie cell,
+# as a metal revision would, without the sources
+set tie [$block findInst {u_revision.g_bit\[0\].u_tie}]
+set low [[$tie findITerm LO] getNet]
+set high [[$tie findITerm HI] getNet]
+foreach iterm [$low getITerms] {
+  if {[$iterm getInst] ne $tie} {
+    $iterm disconnect
+    $iterm connect $high
+  }
+}
+puts "layout_bad: revision bit 0 moved from [$low getName] to [$high getName]"
+
 write_db $::env(BAD_DB)
