@@ -21,7 +21,15 @@ include doc.mk
 # continuous integration
 SIGNOFF_CONFIG := signoff/sector_logic.toml
 
-.PHONY: ci-function ci-coverage ci-early
+# the steps of .ci/run, in order: function, the flow at full size with its
+# gates and bad cases, the early sign-off, equivalence and the own bench runs
+CI_STEPS = ci-function ci-coverage synth place ci-early check-floorplan check-floorplan-bad final \
+  check-layout check-layout-bad equivalence equivalence-bad $(BENCH_CI_CHECKS)
+
+.PHONY: ci-steps ci-function ci-coverage ci-early
+ci-steps:
+	@echo $(CI_STEPS)
+
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/function
 
@@ -40,9 +48,9 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-OWN_CHECKS := check-floorplan check-layout equivalence checks check-ring-reset-output reference check-handoff \
+OWN_CHECKS := check-floorplan check-layout equivalence rtl-equivalence checks check-ring-reset-output reference check-handoff \
   $(BENCH_OWN_CHECKS)
-OWN_CHECK_BAD := check-floorplan-bad check-layout-bad equivalence-bad check-xprop-bad check-scan-bad check-skew-bad \
+OWN_CHECK_BAD := check-floorplan-bad check-layout-bad equivalence-bad rtl-equivalence-bad check-xprop-bad check-scan-bad check-skew-bad \
   check-sram-slew-bad check-idle-bad check-ring-reset-output-bad reference_bad check-handoff-bad \
   check-handoff-constraints-bad $(BENCH_OWN_CHECK_BAD)
 
