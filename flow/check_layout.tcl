@@ -299,8 +299,11 @@ close $file
 if {![regexp {REVISION_MINOR = 8'h([0-9A-Fa-f]{2});} $package -> minor]} {
   set minor ""
 }
-check [expr {$minor ne ""}] "minor revision in rtl/sl_pkg.sv: [expr {$minor ne {} ? "0x$minor" : {not found}}]" \
-  "no minor revision in the sources"
+if {$minor eq ""} {
+  check 0 "minor revision in rtl/sl_pkg.sv: not found" "no minor revision in the sources"
+} else {
+  check 1 "minor revision in rtl/sl_pkg.sv: 0x$minor" ""
+}
 set revision 0
 set faults {}
 for {set bit 0} {$bit < 8} {incr bit} {
