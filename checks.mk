@@ -219,3 +219,28 @@ check-ring-reset-output-bad: $(RING_OUTPUT_BAD)/func.sdc
 	  RING_OUTPUT_DIR=$(RING_OUTPUT_BAD) RING_OUTPUT_CORNERS=ss_100C_1v60
 	grep -q '^ring reset output: FAIL, negative slack at ss_100C_1v60$$' $(RING_OUTPUT_BAD)/ss_100C_1v60.log
 	@echo "check-ring-reset-output failed on the ring output budget of 39 ns, as it must"
+
+# clock network power, insertion and cell counts as the baseline of the clock
+# work, from the sign-off report of the layout and its DEF
+CLOCK_REPORT ?= $(BUILD)/signoff/sector_logic/report.json
+CLOCK_DIR ?= $(CHECKS)/clock_baseline
+
+.PHONY: clock-baseline clock-baseline-bad
+clock-baseline: scripts/clock_baseline.py
+	@mkdir -p $(CLOCK_DIR)
+	@test -f $(CLOCK_REPORT) || { echo "no sign-off report $(CLOCK_REPORT)"; exit 1; }
+	@test -f $(LAYOUT)/final.def || { echo "no layout $(LAYOUT)/final.def"; exit 1; }
+	@$(PYTHON_EXE) scripts/clock_baseline.py --report $(CLOCK_REPORT) --def $(LAYOUT)/final.def \
+	  > $(CLOCK_DIR)/clock_baseline.txt 2>&1; status=$$?; cat $(CLOCK_DIR)/clock_baseline.txt; \
+	  test $$status -eq 0 && tail -1 $(CLOCK_DIR)/clock_baseline.txt | grep -q '^clock baseline: PASS$$'
+
+# the record must fail on a report without the clock network power
+$(CHECKS)/clock_baseline_bad/report.json: $(CLOCK_REPORT)
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) -c 'import json, sys; r = json.load(open(sys.argv[1])); del r["figures"]["clock_power_mw"]; \
+	  json.dump(r, open(sys.argv[2], "w"))' $< $@
+
+clock-baseline-bad: $(CHECKS)/clock_baseline_bad/report.json
+	! $(MAKE) --no-print-directory clock-baseline CLOCK_REPORT=$< CLOCK_DIR=$(CHECKS)/clock_baseline_bad
+	grep -q '^FAIL  no figure clock_power_mw in ' $(CHECKS)/clock_baseline_bad/clock_baseline.txt
+	@echo "clock-baseline failed on a report without the clock network power, as it must"
