@@ -8,10 +8,11 @@ LAYOUT_DEF := $(firstword $(wildcard $(LAYOUT)/final.def) $(LAYOUT)/placed.def)
 
 checks: check-xprop check-scan check-skew check-sram-slew check-idle
 
-# four-state simulation from reset
+# four-state simulation from reset; the ring outputs are judged from the second
+# ring_clk edge after the reset, which reaches them through its synchronizer
 XPROP_NETLIST ?= $(LAYOUT)/final.v
 XPROP_DIR ?= $(CHECKS)/xprop
-XPROP_PLUSARGS ?=
+XPROP_PLUSARGS ?= +ring_settle_edges=2
 
 check-xprop: $(XPROP_NETLIST) scripts/xprop_tb.sv $(CELL_MODELS)
 	@mkdir -p $(XPROP_DIR)

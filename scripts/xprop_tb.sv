@@ -45,9 +45,9 @@ module xprop_tb;
     forever #RING_HALF ring_clk = ~ring_clk;
   end
 
-  // a ring reset that asserts at a ring_clk edge (release 1.2) clears the ring
-  // outputs just after the second edge, so +ring_settle_edges=2 judges them
-  // from the first core cycle that ends after that edge
+  // the ring reset asserts at a ring_clk edge and clears the ring outputs just
+  // after the second edge, so +ring_settle_edges=2 judges them from the first
+  // core cycle that ends after that edge
   int  ring_settle_edges = 0;
   int  ring_edges = 0;
 
