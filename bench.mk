@@ -1,13 +1,19 @@
 BENCH_DIR ?= $(BUILD)/bench
 BENCH_FILES ?= model/sl_model_pkg.sv tb/sl_bench_pkg.sv tb/sector_logic_tb.sv
 BENCH_RTL ?= $(RTL)
-BENCH_LINES := '^test \|^FIGURE\|^BENCH\|^readback of\|crossings accepted'
+BENCH_LINES := '^test \|^end of test\|^FIGURE\|^BENCH\|^readback of\|crossings accepted\|^both resets'
 
-.PHONY: bench-gate bench-gate-bad bench-two-pass bench-two-pass-bad
+.PHONY: bench-gate bench-gate-bad bench-two-pass bench-two-pass-bad bench-both-resets bench-both-resets-bad \
+  bench-ring-reset-bad bench-netlist bench-netlist-bad
 
 # the bench's own runs in make signoff, and their bad cases
-BENCH_OWN_CHECKS := bench-gate bench-two-pass
-BENCH_OWN_CHECK_BAD := bench-gate-bad bench-two-pass-bad
+BENCH_OWN_CHECKS := bench-gate bench-two-pass bench-both-resets bench-netlist
+BENCH_OWN_CHECK_BAD := bench-gate-bad bench-two-pass-bad bench-both-resets-bad bench-ring-reset-bad bench-netlist-bad
+
+# the runs that CI takes; the netlist runs read the routed netlist, so CI
+# takes them after make final
+BENCH_CI_CHECKS := bench-gate bench-gate-bad bench-two-pass bench-two-pass-bad bench-both-resets bench-both-resets-bad \
+  bench-ring-reset-bad bench-netlist bench-netlist-bad
 
 # BENCH_INSIDE builds the pass count and the root gate probe, which sign-off's bench can't hold
 # $(call bench_run,LOG,RTL FILES,PIVOT PASSES,PLUSARGS)
@@ -69,3 +75,87 @@ bench-two-pass-bad:
 	  > $(BENCH_DIR)/two_pass_bad/make.log 2>&1
 	grep -q '^latency 16 cycles, expected 15$$' $(BENCH_DIR)/two_pass_bad/make.log
 	@echo "bench-two-pass failed where it expected a latency of 15 cycles, as it must"
+
+# both resets in each cycle of a transfer, every register of the RTL from a random two-state start
+BOTH_RESETS_SEED := 3
+BOTH_RESETS_ARGS := +test=both_resets_transfer +seed=$(BOTH_RESETS_SEED)
+BOTH_RESETS_START = $(call sim_random_start,$(BOTH_RESETS_SEED),sector_logic)
+
+bench-both-resets: $(BENCH_RTL) $(BENCH_FILES) $(CELL_MODELS)
+	@mkdir -p $(BENCH_DIR)/both_resets
+	@$(call bench_run,$(BENCH_DIR)/both_resets/both_resets_transfer.log,$(BENCH_RTL) $(BOTH_RESETS_START),1,\
+	  $(BOTH_RESETS_ARGS))
+
+# The run must fail where the reset synchronizer has lost its second stage.
+# The core then leaves reset one edge early and accepts a strobe sampled at
+# edge c+1, which no other run sends.
+$(BENCH_DIR)/both_resets_bad/sl_reset_sync.sv: rtl/sky130/sl_reset_sync.sv
+	@mkdir -p $(@D)
+	sed 's/^    \.D   (first),$$/    .D   (rst_n),/' $< > $@
+	! grep -q '^    \.D   (first),$$' $@
+
+bench-both-resets-bad: $(BENCH_DIR)/both_resets_bad/sl_reset_sync.sv $(BENCH_RTL) $(BENCH_FILES) $(CELL_MODELS)
+	! { $(call bench_run,$(BENCH_DIR)/both_resets_bad/both_resets_transfer.log,\
+	  $(filter-out %/sl_reset_sync.sv,$(BENCH_RTL)) $< $(BOTH_RESETS_START),1,$(BOTH_RESETS_ARGS)); }
+	grep -m 1 '^BENCH FAIL' $(BENCH_DIR)/both_resets_bad/both_resets_transfer.log \
+	  | grep -q ': cand_strobe high without an accepted strobe 15 cycles before$$'
+	@echo "bench-both-resets failed on a reset synchronizer of one stage, as it must"
+
+# The ring reset assertion run of the sign-off bench must fail where the ring
+# reset bypasses its synchronizer, as in test mode, and clears the ring
+# registers at the moment ring_rst_n falls.
+$(BENCH_DIR)/ring_reset_bad/sector_logic.sv: rtl/sector_logic.sv
+	@mkdir -p $(@D)
+	sed '/^  sl_reset_sync u_ring_reset_sync (/,/^  );/ s/^    \.test_mode  (test_mode),$$/    .test_mode  (1'"'"'b1),/' \
+	  $< > $@
+	grep -q "^    \.test_mode  (1'b1),$$" $@
+
+bench-ring-reset-bad: $(BENCH_DIR)/ring_reset_bad/sector_logic.sv $(BENCH_RTL) $(BENCH_FILES) $(CELL_MODELS)
+	! { $(call bench_run,$(BENCH_DIR)/ring_reset_bad/ring_reset_assert.log,\
+	  $(filter-out %/sector_logic.sv,$(BENCH_RTL)) $<,1,+test=ring_reset_assert +seed=12); }
+	grep -m 1 '^BENCH FAIL' $(BENCH_DIR)/ring_reset_bad/ring_reset_assert.log \
+	  | grep -q ': ring outputs changed to frame 0 data 00 [0-9.]* ns after a ring_clk rising edge$$'
+	@echo "the ring reset assertion run failed on a ring reset that clears the ring registers at once, as it must"
+
+# The reset runs on the routed netlist, which starts from unknown values and
+# is built without BENCH_INSIDE. The netlist is no prerequisite, so that these
+# runs never start a layout build, and a missing netlist fails them.
+BENCH_NETLIST ?= $(LAYOUT)/final.v
+BENCH_NETLIST_DIR ?= $(BENCH_DIR)/netlist
+BENCH_NETLIST_RUNS ?= both_resets_transfer:3 ring_reset_assert:12 ring_reset_release:11 resets:5
+
+bench-netlist: $(BENCH_FILES) $(CELL_MODELS)
+	@test -f $(BENCH_NETLIST) || { echo "no netlist $(BENCH_NETLIST); make final writes it"; exit 1; }
+	@mkdir -p $(BENCH_NETLIST_DIR)
+	@echo "netlist $(BENCH_NETLIST)"
+	@failed=""; \
+	for run in $(BENCH_NETLIST_RUNS); do \
+	  test=$${run%:*}; seed=$${run#*:}; \
+	  $(call simulate,sector_logic_tb,-f $(CELL_MODELS) $(BENCH_NETLIST) rtl/sl_pkg.sv $(BENCH_FILES) \
+	    +test=$$test +seed=$$seed) > $(BENCH_NETLIST_DIR)/$$test.log 2>&1; \
+	  status=$$?; grep -h $(BENCH_LINES) $(BENCH_NETLIST_DIR)/$$test.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS$$' $(BENCH_NETLIST_DIR)/$$test.log \
+	    && ! grep -q '^BENCH FAIL' $(BENCH_NETLIST_DIR)/$$test.log || failed="$$failed $$test"; \
+	done; \
+	test -z "$$failed" || { echo "bench-netlist failed:$$failed"; exit 1; }; \
+	echo "bench-netlist: PASS"
+
+# The runs must fail without a netlist, and on a copy of the netlist whose
+# ring reset bypass is held in test mode. The copy is written here and not
+# by a rule, since a rule on the netlist could start a layout build.
+BENCH_NETLIST_BAD := $(BENCH_DIR)/netlist_bad
+
+bench-netlist-bad: $(BENCH_FILES) $(CELL_MODELS)
+	@mkdir -p $(BENCH_NETLIST_BAD)
+	! $(MAKE) --no-print-directory bench-netlist BENCH_NETLIST=$(BENCH_NETLIST_BAD)/missing.v \
+	  BENCH_NETLIST_DIR=$(BENCH_NETLIST_BAD) > $(BENCH_NETLIST_BAD)/missing.log 2>&1
+	grep -q '^no netlist $(BENCH_NETLIST_BAD)/missing.v; make final writes it$$' $(BENCH_NETLIST_BAD)/missing.log
+	@test -f $(BENCH_NETLIST) || { echo "no netlist $(BENCH_NETLIST); make final writes it"; exit 1; }
+	sed '/^ sky130_fd_sc_hd__mux2_[0-9]* \\u_ring_reset_sync\.u_bypass /,/;$$/ s/\.S([^)]*)/.S(1'"'"'b1)/' \
+	  $(BENCH_NETLIST) > $(BENCH_NETLIST_BAD)/final.v
+	test "$$(diff $(BENCH_NETLIST) $(BENCH_NETLIST_BAD)/final.v | grep -c '^>')" -eq 1
+	! $(MAKE) --no-print-directory bench-netlist BENCH_NETLIST=$(BENCH_NETLIST_BAD)/final.v \
+	  BENCH_NETLIST_DIR=$(BENCH_NETLIST_BAD) BENCH_NETLIST_RUNS=ring_reset_assert:12 > $(BENCH_NETLIST_BAD)/make.log 2>&1
+	grep -m 1 '^BENCH FAIL' $(BENCH_NETLIST_BAD)/ring_reset_assert.log \
+	  | grep -q ': ring outputs changed to frame 0 data 00 [0-9.]* ns after a ring_clk rising edge$$'
+	@echo "bench-netlist failed without a netlist and on the netlist whose ring reset skips its synchronizer, as it must"

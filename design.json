@@ -63,7 +63,9 @@
       "+test=review +seed=7",
       "+test=coincidences +seed=8",
       "+test=test_mode +seed=9",
-      "+test=readback_reset +seed=10"
+      "+test=readback_reset +seed=10",
+      "+test=ring_reset_release:11,ring_reset_assert:12",
+      "+test=both_resets_transfer +seed=3"
     ],
     "seconds": 40
   },

@@ -74,6 +74,13 @@ module sector_logic_tb #(
   realtime core_half = 4.99ns;
   realtime ring_phase = 13.0ns;
 
+  // A run holds one test or several in turn. Each part counts its clock
+  // edges from origin, where its ring clock starts.
+  string   part_names [$];
+  int      part_seeds [$];
+  realtime origin = 0ns;
+  longint  cycles_before = 0;
+
   bench_random random;
   sl_model_pkg::sl_model model;
   int errors = 0;
@@ -128,12 +135,29 @@ module sector_logic_tb #(
   always @(posedge ring_domain_clk)
     ring_cycle <= ring_cycle + 1;
 
-  task automatic run_clocks();
+  task automatic start_core_clock();
     fork
       forever #(core_half) core_clk = ~core_clk;
+    join_none
+  endtask
+
+  // A ring clock that a later part has replaced stops low at its next falling edge.
+  int ring_clock_generation = 0;
+
+  task automatic start_ring_clock();
+    int generation;
+
+    ring_clock_generation++;
+    generation = ring_clock_generation;
+    fork
       begin
         #(ring_phase);
-        forever #(20ns) ring_clk = ~ring_clk;
+        forever begin
+          #(20ns);
+          if (generation != ring_clock_generation && ring_clk == 1'b0)
+            break;
+          ring_clk = ~ring_clk;
+        end
       end
     join_none
   endtask
@@ -251,8 +275,8 @@ module sector_logic_tb #(
   // from clock to output, which the reset takes to the ring registers, and
   // the window leaves one more cell delay on top. The phase comes from the
   // clock's own start and period, so that a change in the time step of an
-  // edge never races with the edge. The first rising edge comes half a
-  // period after ring_phase.
+  // edge never races with the edge. The first rising edge of a part comes
+  // half a period after ring_phase, counted from origin.
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RING_OUTPUT_WINDOW_NS = 2.0;
 
@@ -282,12 +306,12 @@ module sector_logic_tb #(
       ring_outputs_defined <= 1'b1;
 
   always @(ring_out_frame or ring_out_data)
-    if (test_mode === 1'b0 && $realtime > ring_phase + 20ns && ring_outputs_defined
+    if (test_mode === 1'b0 && $realtime - origin > ring_phase + 20ns && ring_outputs_defined
         && $isunknown({ring_out_frame, ring_out_data}) && (read_data_loaded || $isunknown(ring_out_frame)))
       fail($sformatf("ring outputs unknown, frame %b data %b", ring_out_frame, ring_out_data));
-    else if (test_mode === 1'b0 && $realtime > ring_phase + 20ns && ring_reset_taken
+    else if (test_mode === 1'b0 && $realtime - origin > ring_phase + 20ns && ring_reset_taken
              && !$isunknown({ring_out_frame, ring_out_data})) begin
-      longint since_ps = longint'(($realtime - ring_phase - 20ns) / 1ps);
+      longint since_ps = longint'(($realtime - origin - ring_phase - 20ns) / 1ps);
       real phase_ns = real'(since_ps % longint'(RING_PERIOD_NS * 1000.0)) / 1000.0;
       if (phase_ns > RING_OUTPUT_WINDOW_NS)
         fail($sformatf("ring outputs changed to frame %b data %02h %0.3f ns after a ring_clk rising edge",
@@ -1654,6 +1678,45 @@ module sector_logic_tb #(
              first_completed);
   endtask
 
+  // A readback that a ring reset withdraws at each point of the core's read,
+  // then a control write whose request rises at edge j of a second ring
+  // reset. The core finishes the withdrawn read without an acknowledge, so
+  // the write must be performed as from an idle core. At WITHDRAWN_FIRST the
+  // first stage takes the reset one edge before the readback's request rises,
+  // and at WITHDRAWN_LAST the read has ended before the reset.
+  localparam int WITHDRAWN_FIRST = 5;
+  localparam int WITHDRAWN_LAST = 9;
+
+  task automatic write_after_withdrawn_read(input int at);
+    logic [7:0] bytes [$];
+    logic [7:0] echo [$];
+    logic [15:0] target = spare_address();
+    realtime skew = real'(random.range(100, 800)) / 100.0 * 1ns;
+
+    ring_write(target, random.word());
+    ring_idle(4);
+    frame_bytes(bytes, 8'd0, COMMAND_READ, target, random.word());
+    read_data_known = 1'b0;
+    fork
+      ring_send(bytes, echo);
+      begin
+        ring_idle(3 + at);
+        #(skew);
+        assert_ring_reset();
+        ring_idle(RESET_RING_CYCLES);
+        #(skew);
+        ring_rst_n = 1'b1;
+      end
+    join
+    if (echo[1][7:4] !== STATUS_ACCEPTED)
+      fail($sformatf("readback of %04h got status %h, expected accepted", target, echo[1][7:4]));
+
+    ring_idle(3);
+    assert_in_frame(8'd0, 7, 17.5);
+    $display("readback of %04h withdrawn by a ring reset %0d ring cycles after its status byte, %s", target, at,
+             "then a control write with its request at edge j of the next reset");
+  endtask
+
   task automatic run_readback_reset();
     set_rows('{});
     configure(random.range(1, 3), random.range(5, 10), 1'b1, 0);
@@ -1664,6 +1727,8 @@ module sector_logic_tb #(
     readback_sweep(1'b0);
     readback_sweep(1'b1);
     check_counters("readback reset");
+    for (int at = WITHDRAWN_FIRST; at <= WITHDRAWN_LAST; at++)
+      write_after_withdrawn_read(at);
   endtask
 
   // review case R2-5: a strobe one cycle after an accepted one, while the input register is held
@@ -1920,7 +1985,7 @@ module sector_logic_tb #(
 
   // clock edges in ns
   function automatic real time_ns();
-    return $realtime / 1ns;
+    return ($realtime - origin) / 1ns;
   endfunction
 
   function automatic real core_period();
@@ -2657,30 +2722,192 @@ module sector_logic_tb #(
     check_counters("test mode");
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 9.98;
+  // tests
+  typedef enum int {
+    NO_TEST,
+    WORKLOAD,
+    RING,
+    MAP_WRITES,
+    OVERRUN,
+    RESETS,
+    RESET_TRANSFER,
+    REVIEW,
+    COINCIDENCES,
+    TEST_MODE,
+    READBACK_RESET,
+    DROPPED_STROBE,
+    RING_RESET_RELEASE,
+    RING_RESET_ASSERT,
+    BOTH_RESETS_TRANSFER
+  } test_t;
+
+  function automatic test_t test_of(string name);
+    case (name)
+      "workload": return WORKLOAD;
+      "ring": return RING;
+      "map_writes": return MAP_WRITES;
+      "overrun": return OVERRUN;
+      "resets": return RESETS;
+      "reset_transfer": return RESET_TRANSFER;
+      "review": return REVIEW;
+      "coincidences": return COINCIDENCES;
+      "test_mode": return TEST_MODE;
+      "readback_reset": return READBACK_RESET;
+      "dropped_strobe": return DROPPED_STROBE;
+      "ring_reset_release": return RING_RESET_RELEASE;
+      "ring_reset_assert": return RING_RESET_ASSERT;
+      "both_resets_transfer": return BOTH_RESETS_TRANSFER;
+      default: return NO_TEST;
+    endcase
+  endfunction
+
+  // Each test runs in a process of its own, which the sign-off build turns
+  // into a C++ function of its own. With every test inlined into the one
+  // process of the run, that function came to 17.6 MB, and the C++ compiler
+  // had not finished it after 35 minutes at its default optimization.
+  test_t running = NO_TEST;
+
+  `define TEST_PROCESS(TEST, TASK) \
+    initial forever begin \
+      wait (running == TEST); \
+      TASK(); \
+      running = NO_TEST; \
+    end
+
+  `TEST_PROCESS(WORKLOAD, run_workload)
+  `TEST_PROCESS(RING, run_ring)
+  `TEST_PROCESS(MAP_WRITES, run_map_writes)
+  `TEST_PROCESS(OVERRUN, run_overrun)
+  `TEST_PROCESS(RESETS, run_resets)
+  `TEST_PROCESS(RESET_TRANSFER, run_reset_transfer)
+  `TEST_PROCESS(REVIEW, run_review)
+  `TEST_PROCESS(COINCIDENCES, run_coincidences)
+  `TEST_PROCESS(TEST_MODE, run_test_mode)
+  `TEST_PROCESS(READBACK_RESET, run_readback_reset)
+  `TEST_PROCESS(DROPPED_STROBE, run_dropped_strobe)
+  `TEST_PROCESS(RING_RESET_RELEASE, run_ring_reset_release)
+  `TEST_PROCESS(RING_RESET_ASSERT, run_ring_reset_assert)
+  `TEST_PROCESS(BOTH_RESETS_TRANSFER, run_both_resets_transfer)
+
+  `undef TEST_PROCESS
+
+  // +test=NAME:SEED,NAME:SEED runs the tests in turn, each with its own seed;
+  // a name without a seed takes +seed
+  function automatic void parse_parts(string list, int default_seed);
+    string item;
+    int colon;
+    int first = 0;
+
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        item = list.substr(first, i - 1);
+        colon = -1;
+        for (int n = 0; n < item.len(); n++)
+          if (item[n] == ":")
+            colon = n;
+        if (colon < 0) begin
+          part_names.push_back(item);
+          part_seeds.push_back(default_seed);
+        end else begin
+          part_names.push_back(item.substr(0, colon - 1));
+          part_seeds.push_back(item.substr(colon + 1, item.len() - 1).atoi());
+        end
+        first = i + 1;
+      end
+  endfunction
+
+  // A later part starts as from power-up, over the state that the part
+  // before left. The ring clock stops low, and at a falling edge of core_clk,
+  // which stands for time zero, both resets fall, the bench forgets the part
+  // before, and the ring clock starts again with the new part's phase.
+  task automatic restart();
+    ring_clock_generation++;
+    repeat (6)
+      @(negedge core_clk);
+
+    origin = $realtime;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    hit_strobe = 1'b0;
+    drive_hits('0);
+    ring_in_frame = 1'b0;
+    ring_in_data = '0;
+
+    cycles_before += core_cycle;
+    core_cycle = 0;
+    ring_cycle = 0;
+    core_state = IN_RESET;
+    settle_cycle = 0;
+    judging = 1'b0;
+    have_accepted = 1'b0;
+    accepted_cycle = 0;
+    crossing_number = '0;
+    last_output_cycle = 0;
+    last_first = '0;
+    last_second = '0;
+    recording = 1'b0;
+    recorded_cycles.delete();
+    accepted_total = 0;
+    dropped_total = 0;
+
+    read_data_expected = '0;
+    read_data_known = 1'b0;
+    ring_gap = 2;
+    pending = 1'b0;
+    set_rows('{});
+    idle_pivots_masked = 1'b0;
+    active_mask_chance = 30;
+
+    ring_judged = 1'b1;
+    ring_reset_taken = 1'b0;
+    ring_reset_low_edges = 0;
+    ring_outputs_defined = 1'b0;
+    read_data_loaded = 1'b0;
+    leaving_watch = 1'b0;
+    leaving.delete();
+    open_performed = 0;
+    open_dropped = 0;
+  endtask
+
+  task automatic run_part(int index);
+    test_t test;
+
+    test_name = part_names[index];
+    seed = part_seeds[index];
+    test = test_of(test_name);
+    if (index > 0)
+      restart();
 
     random = new(longint'(seed));
     model = new();
     core_half = period_ns * 1ns / 2.0;
-    if (test_name == "test_mode") begin
+    if (test == TEST_MODE) begin
       test_mode = 1'b1;
       core_half = 20ns;
     end
     ring_phase = choose_ring_phase();
     $display("test %s seed %0d, core_clk %0.3f ns, ring_clk phase %0.2f ns, %0d pivot passes", test_name, seed,
              period_ns, ring_phase / 1ns, PIVOT_PASSES);
-    if (PIVOT_PASSES != 1 && !INSIDE)
+    if (index == 0 && PIVOT_PASSES != 1 && !INSIDE)
       fail($sformatf("PIVOT_PASSES = %0d needs BENCH_INSIDE, without which the design keeps its own pass count",
                      PIVOT_PASSES));
 
+    // test mode has clocks of its own, and both resets start from the design's own state
+    if (test == NO_TEST) begin
+      fail($sformatf("unknown test %s", test_name));
+      return;
+    end
+    if (test == TEST_MODE && part_names.size() > 1) begin
+      fail("test_mode runs alone");
+      return;
+    end
+    if (test == BOTH_RESETS_TRANSFER && index > 0) begin
+      fail("both_resets_transfer runs only as the first part of a run");
+      return;
+    end
+
     // both resets start released, over the design's own start state
-    if (test_name == "both_resets_transfer") begin
+    if (test == BOTH_RESETS_TRANSFER) begin
       core_rst_n = 1'b1;
       ring_rst_n = 1'b1;
       ring_reset_first = 1'b1;
@@ -2688,43 +2915,53 @@ module sector_logic_tb #(
       ring_judged = 1'b0;
     end
 
-    run_clocks();
-    if (test_name != "both_resets_transfer")
+    if (index == 0)
+      start_core_clock();
+    start_ring_clock();
+    if (test != BOTH_RESETS_TRANSFER)
       start_up();
 
-    case (test_name)
-      "workload": run_workload();
-      "ring": run_ring();
-      "map_writes": run_map_writes();
-      "overrun": run_overrun();
-      "resets": run_resets();
-      "reset_transfer": run_reset_transfer();
-      "review": run_review();
-      "coincidences": run_coincidences();
-      "test_mode": run_test_mode();
-      "readback_reset": run_readback_reset();
-      "dropped_strobe": run_dropped_strobe();
-      "ring_reset_release": run_ring_reset_release();
-      "ring_reset_assert": run_ring_reset_assert();
-      "both_resets_transfer": run_both_resets_transfer();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    running = test;
+    wait (running == NO_TEST);
 
     drain();
     if (expected.size() != 0)
       fail("crossings left without a result");
-    $display("FIGURE cycles %0d", core_cycle);
+    $display("end of test %s seed %0d at core cycle %0d", test_name, seed, core_cycle);
+  endtask
+
+  initial begin
+    string list;
+    int default_seed;
+    realtime allowance = 0ns;
+
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    if (!$value$plusargs("seed=%d", default_seed))
+      default_seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 9.98;
+    parse_parts(list, default_seed);
+
+    // watchdog
+    foreach (part_names[i])
+      allowance += (part_names[i] == "both_resets_transfer") ? 20ms : 3ms;
+    fork
+      begin
+        #(allowance);
+        $display("BENCH FAIL watchdog at %0.1f ns", $realtime / 1ns);
+        $finish;
+      end
+    join_none
+
+    foreach (part_names[i])
+      run_part(i);
+
+    $display("FIGURE cycles %0d", cycles_before + core_cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL %0d errors", errors);
-    $finish;
-  end
-
-  // watchdog
-  initial begin
-    #($test$plusargs("test=both_resets_transfer") ? 20ms : 3ms);
-    $display("BENCH FAIL watchdog at %0.1f ns", $realtime / 1ns);
     $finish;
   end
 
