@@ -2,9 +2,11 @@ Design review
 =============
 
 Each row below is a case in which the plan of the sector logic failed, or
-was found to hold, when worked through step by step. The fix is now part of
-the Sector logic specification or the Sector logic interface, and the last
-column names the test or run that shows the case closed.
+was found to hold, when worked through step by step, and its fix is part of
+the Sector logic specification or the Sector logic interface of release 2.0.
+The last column names what covers the case on the release 2.0 sources and
+layout (a run of the sign-off testbench by its plusargs, an own make target
+or a sign-off check), or says that no test does and why.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +28,14 @@ column names the test or run that shows the case closed.
      - The core side of the handshake is on the free branch, and the root
        gate stays open while the handshake is busy on either side
        (Sector logic specification, Clock tree and gating).
-     - Testbench with the strobe stopped: back-to-back ring writes and reads,
-       an access in the first cycle after each reset, and a ring reset in
-       each handshake phase.
+     - With the strobe stopped: run ``+test=ring +seed=2`` (back-to-back
+       writes and reads), run ``+test=review +seed=7`` (accesses after a
+       core reset and after a ring reset), and runs
+       ``+test=reset_transfer +seed=6`` and ``+test=readback_reset +seed=10``
+       (a ring reset in each ring cycle of a write, a readback and their
+       handshakes). Run ``+test=resets +seed=5`` sends a frame in the first
+       ring cycle after a ring reset and after both resets, with crossings
+       flowing.
    * - DR-2
      - high
      - A bank gated by its own valid bit could not clear that bit. A crossing
@@ -41,10 +48,12 @@ column names the test or run that shows the case closed.
        entering it, held for both cycles with two passes. The output data
        bank is reset, is enabled by the entering valid or ``cand_strobe``,
        and loads zero when nothing enters.
-     - Testbench runs at two crossings per five cycles and at one per two
-       cycles, checking both words for zero in every cycle without
-       ``cand_strobe`` and after reset. Gate-level simulation from random
-       and all-ones start states.
+     - Run ``+test=workload +seed=1`` (two crossings per five cycles, then
+       one per two), with the candidate check of every run, which requires
+       both words to be zero in every cycle without ``cand_strobe``. make
+       bench-two-pass at two passes. The sign-off gatesim check runs every
+       run on the synthesized and final netlists from three random starts
+       and from all ones.
    * - DR-3
      - high
      - ``hit_strobe`` drove the root gate enable. Its 4.0 ns input delay
@@ -54,8 +63,9 @@ column names the test or run that shows the case closed.
      - The input registers sit on the free branch under leaf gates enabled
        by ``hit_strobe``. The root gate opens from the edge-1 valid in time
        for edge 2, and the latency is unchanged.
-     - Placed timing at ss, with the clock gating checks on ``hit_strobe``
-       to the input leaf gates and on the root gate enable.
+     - Sign-off slack in every mode and corner, whose setup checks cover
+       ``hit_strobe`` at the input leaf gates and the enable of the root
+       gate, and the early sign-off of CI on the placement (make ci-early).
    * - DR-4
      - high
      - The executing node forwarded hop count 0, so every later node also
@@ -63,8 +73,9 @@ column names the test or run that shows the case closed.
        the chain.
      - The executing node forwards hop count 255, and a chain holds at most
        255 nodes.
-     - Testbench ring run: a frame with hop count 0 leaves with 255, and one
-       arriving with 255 passes unexecuted with 254.
+     - Run ``+test=ring +seed=2`` (frames with hop counts 255 and 1 to 254).
+       Every run checks the hop byte of each frame that it sends, 255 after
+       hop count 0.
    * - DR-5
      - high
      - The reset synchronizers are on the scan chains. In shift, a 0 passing
@@ -73,8 +84,8 @@ column names the test or run that shows the case closed.
      - With ``test_mode`` high each domain reset comes from its port, which
        the tester holds inactive, and the synchronizer registers are plain
        data on the chains. The bypass is listed as a test-mode crossing.
-     - Shift simulation through every chain, with a pattern that passes both
-       values through every reset synchronizer register.
+     - make check-scan, whose shift simulation through the 16 chains passes
+       both values through each of the four reset synchronizer registers.
    * - DR-6
      - medium
      - A write frame carried its status out with byte 1, but the request rose
@@ -83,8 +94,8 @@ column names the test or run that shows the case closed.
      - The status byte says only whether the node took the command, and a
        later fetch returns the outcome. A write cut by a core reset reports
        aborted (R2-3).
-     - Testbench: a core reset in each ring cycle of a write frame, each
-       followed by a fetch.
+     - Run ``+test=reset_transfer +seed=6``: a core reset in each ring cycle
+       of a write frame and its handshake, each followed by a fetch.
    * - DR-7
      - medium
      - ``scan_en`` was held static in every mode. The check for unconstrained
@@ -92,7 +103,8 @@ column names the test or run that shows the case closed.
        paths from ``scan_en`` into capture were never timed.
      - ``scan_en`` is left free in capture mode and timed against its port
        budget. ``test_mode`` stays static in every mode.
-     - The early sign-off run, and the full sign-off run in capture mode.
+     - Sign-off constrained and slack checks in capture mode, and the early
+       sign-off of CI (make ci-early).
    * - DR-8
      - medium
      - The memory timing view limits the address and mask pins to a 0.04 ns
@@ -105,7 +117,8 @@ column names the test or run that shows the case closed.
        without that limit and of the LEF with antenna gate area added. A
        strong driver is placed at each pin, and the port 1 address register
        is split by edge.
-     - Sign-off electrical and antenna checks, and the placed timing report.
+     - Sign-off electrical and antenna checks, and make check-sram-slew
+       (R3-3).
    * - DR-9
      - medium
      - With separate north and south bands, the estimated 0.8 mm² of cells
@@ -114,8 +127,9 @@ column names the test or run that shows the case closed.
      - The ring, configuration and inner logic move into the west band. The
        band width follows the first synthesis at 55% and the height follows
        the memory stack (Sector logic specification, Floorplan).
-     - The floorplan check's utilization and aspect ratio at the first
-       placement.
+     - make check-floorplan on the placement. It passes the utilization of
+       the west band and reports the aspect ratio open, which is listed as
+       an open item (floorplan_aspect_ratio).
    * - DR-10
      - medium
      - A memory clock pin behind its own gate sat one tree level above the
@@ -123,8 +137,8 @@ column names the test or run that shows the case closed.
        most of the 0.6 ns skew limit.
      - Each memory clock gate is matched in cell and load to a bank gate, and
        the memory clock pins are balanced with the register tree.
-     - Skew measurement over every core_clk register and memory clock pin at
-       ss, tt and ff on the first clock tree.
+     - make check-skew at ss, tt and ff, over every core_clk register clock
+       pin and the 24 memory clock pins.
    * - DR-11
      - medium
      - A candidate of pT class 0 kept its valid bit, could be confirmed, and
@@ -132,8 +146,9 @@ column names the test or run that shows the case closed.
        sorting key.
      - A candidate whose pT class is 0 or below the output threshold is
        dropped at edge 9, before confirmation and sorting.
-     - Testbench: two confirmed candidates of pT class 0 and an unconfirmed
-       one of class 12 in one crossing.
+     - Run ``+test=review +seed=7``: two confirmed candidates of pT class 0
+       and an unconfirmed one of class 12 in one crossing, at output
+       thresholds 0 and 1.
    * - R2-1
      - high
      - An asynchronous core reset during a memory write could pulse a memory
@@ -143,9 +158,11 @@ column names the test or run that shows the case closed.
        synchronizer as well as its release, so the domain enters and leaves
        reset at a clock edge. An access latched at an edge completes, and the
        clearing of its controls after that edge is a timed path.
-     - Sign-off timing (recovery, removal and the memory pin checks through
-       the reset tree), the crossings check of the reset synchronizer, and
-       the testbench reset runs.
+     - Sign-off slack (recovery, removal and the memory pin checks through
+       the reset tree), the sign-off crossings check of the reset
+       synchronizers, and runs ``+test=resets +seed=5``,
+       ``+test=reset_transfer +seed=6`` and
+       ``+test=both_resets_transfer +seed=3``.
    * - R2-2
      - high
      - A ring reset during a map readback with the strobe stopped could leave
@@ -155,16 +172,20 @@ column names the test or run that shows the case closed.
        it in the root gate enable. It finishes an access whose request was
        withdrawn, raises no acknowledge for it, and takes no new request
        while one is active.
-     - Testbench reset run: a ring reset during a readback with the strobe
-       stopped, then a write whose outcome must be done.
+     - Runs ``+test=review +seed=7`` (six ring resets during readbacks with
+       the strobe stopped, each followed by a write whose outcome must be
+       done) and ``+test=readback_reset +seed=10`` (a ring reset in each
+       ring cycle of a readback), and make bench-gate, which also observes
+       the root gate (R3-1).
    * - R2-3
      - medium
      - The fetch status busy meant both an access in progress and an access
        dropped by a core reset.
      - A separate status, aborted (0xC), is held until the next accepted
        command. Busy means only an access in progress.
-     - Testbench reset run: a core reset in each ring cycle of a write frame,
-       then a fetch.
+     - Run ``+test=reset_transfer +seed=6``: a core reset in each ring cycle
+       of a write frame and its handshake, then a fetch, which must give
+       done or aborted.
    * - R2-4
      - medium
      - A ring reset of one node cut a frame short, and the next node executed
@@ -172,7 +193,10 @@ column names the test or run that shows the case closed.
      - ``ring_in_frame`` is high for all eight bytes, with a low cycle
        between frames. A node starts a frame only after a low cycle and
        executes only a frame of exactly eight bytes.
-     - Testbench ring run with frames cut short and frames that run long.
+     - Run ``+test=ring +seed=2`` (frames of 1 to 7 and of 9 to 12 bytes,
+       none executed), and part ring_reset_assert:12 of run
+       ``+test=ring_reset_release:11,ring_reset_assert:12``,
+       which cuts frames with a ring reset.
    * - R2-5
      - medium
      - With two passes, a dropped strobe could overwrite the input register
@@ -180,17 +204,18 @@ column names the test or run that shows the case closed.
      - No change was needed. The input register gates are enabled by
        ``hit_strobe`` only while the edge-1 valid is low, so a dropped strobe
        never loads them.
-     - Testbench strobes one cycle apart, on the one-pass build, and the
-       dropped_strobe run on the two-pass build (make bench-two-pass, see
-       R3-2).
+     - Run ``+test=overrun +seed=4`` (strobes one cycle apart) on the
+       one-pass build, and dropped_strobe:11 on the two-pass build (make
+       bench-two-pass, R3-2). dropped_strobe is not a run of the sign-off
+       testbench.
    * - R2-6
      - medium
      - Duplicate removal was undefined for three adjacent candidates.
      - The specification defines adjacency with diagonals, the ranking order
        (confirmation, pT class, RoI number) and the rule that only a
        surviving candidate removes a neighbour, and gives an example.
-     - Testbench run of the review cases, with the three-column example of
-       the specification.
+     - Run ``+test=review +seed=7``, with the three-column example of the
+       specification.
 
 Review of the signed-off layout
 -------------------------------
@@ -221,7 +246,9 @@ verification, constraints, own checks and documents.
        bench may not observe the gate, and at the ports the mutant differs
        only inside the three core cycles in which the core may miss a
        request, so mutant 91 still survives the sign-off mutation check.
-     - Testbench run readback_reset; make bench-gate and bench-gate-bad.
+     - Run ``+test=readback_reset +seed=10``, which does not catch the
+       mutant, and make bench-gate with its bad case bench-gate-bad, which
+       puts the mutant's change into a copy of the RTL (R20-3).
    * - R3-2
      - medium
      - PIVOT_PASSES = 2, the lowest accepted size, was never simulated, and
@@ -238,7 +265,7 @@ verification, constraints, own checks and documents.
      - Every SRAM input but the clocks is held to 0.2 ns, which a buf_2
        beside the pin meets at ss, through the run-time view of the SRAM,
        and repaired to it. The worst SRAM input slew is reported at each
-       corner (Sector logic port record).
+       corner (Port record).
      - make check-sram-slew and check-sram-slew-bad.
    * - R3-4
      - medium
@@ -256,9 +283,9 @@ verification, constraints, own checks and documents.
        called the size met.
      - The planned size is corrected to the 40,000 cells that the full
        function synthesizes to (Sector logic specification, Outline), and
-       the README gives synthesized cells, placed instances and taps
-       apart.
-     - README target table.
+       the README gives the size as synthesized cells.
+     - Not tested: a figure of the documents. The sign-off size check
+       counts the synthesized cells against twice the planned size.
    * - R3-6
      - low
      - The power sources of the sign-off configuration, written from the
@@ -329,14 +356,16 @@ second review gave the rest.
      - ``ring_clk`` has no gate, against clock gating throughout.
      - No change: the ring node forwards the frames of other blocks whenever
        the ring runs. The reason is now in the section.
-     - Testbench ring run.
+     - Run ``+test=ring +seed=2`` (frames for later nodes forwarded).
    * - C-7
      - low
      - In shift every gate is open, so the memories are clocked with chip
        selects from shifting registers and their words are overwritten.
      - No change: memory contents are not kept through a scan test, and the
        maps are loaded again after it (section and integration notes).
-     - Sector logic integration, Scan and test.
+     - Not tested: no simulation runs a scan test with the memories. The
+       reload is a step for the integrator (Sector logic integration, Scan
+       and test).
    * - C-8
      - low
      - A memory gate could not be matched in load to a bank gate, and only
@@ -348,12 +377,14 @@ second review gave the rest.
      - low
      - "Later than the latest leaf" could never hold.
      - The target is the latest leaf mean of the first round.
-     - Balance log of the routed repair stage.
+     - Not tested as a rule. The log of the repair step after routing
+       gives the target of each round, and make check-skew judges the skew
+       that results.
 
 Review of the ring reset rule
 -----------------------------
 
-Release 1.1 changes what a ring node forwards after its ring reset (Sector
+Release 1.1 changed what a ring node forwards after its ring reset (Sector
 logic specification, Ring reset). The changed section was reviewed against
 the requirements alone, by working resets released in each cycle of a
 frame, frames of 1 to 12 bytes, neighbouring nodes and a core reset at the
@@ -379,16 +410,17 @@ same time through it.
      - Closed in release 1.2. The ring reset asserts through its two-stage
        synchronizer at a ring_clk edge, as the core reset does, so the ring
        outputs change only just after an edge and a frame leaves whole or
-       cut at a byte boundary (Sector logic specification, Ring reset). The
-       change rewires the synchronizer's cells in the routed layout of
-       release 1.1, with no cell added or moved. Release 1.1 kept the
-       hazard of release 1.0 and asked the host to assert ``ring_rst_n``
-       only while no frame passed the node.
-     - Testbench run ring_reset_assert: the reset asserted 17.5 ns after,
-       0.3 ns before and 0.2 ns after the edge of each byte of a write to
-       this node and of a frame beyond it. It fails on the release 1.1 RTL
-       (outputs changing 18.5 ns after an edge) and passes on release 1.2.
-       The IHP ring run adds eight such assertions.
+       cut at a byte boundary (Sector logic specification, Ring reset).
+       Release 1.1 kept the hazard of release 1.0 and asked the host to
+       assert ``ring_rst_n`` only while no frame passed the node.
+     - Part ring_reset_assert:12 of run
+       ``+test=ring_reset_release:11,ring_reset_assert:12``:
+       the reset asserted 17.5 ns after, 0.3 ns before and 0.2 ns after the
+       edge of each byte of a write to this node and of a frame beyond it.
+       make bench-netlist runs it on the routed netlist. It fails where the
+       ring reset skips its synchronizer (make bench-ring-reset-bad on the
+       RTL, bench-netlist-bad on the netlist). make reference adds eight
+       such assertions on the IHP reference.
    * - F-2
      - medium
      - "Loaded with ``ring_in_frame`` only while the counter is below nine"
@@ -398,8 +430,9 @@ same time through it.
      - The section says that ``ring_out_frame`` takes ``ring_in_frame``
        while the counter is below nine and 0 otherwise, which is what the
        RTL does.
-     - Testbench run ring: frames of 1 to 12 bytes, each followed by a fetch
-       and a readback, with ``ring_out_frame`` checked in every cycle.
+     - Run ``+test=ring +seed=2``: frames of 1 to 12 bytes, each followed by
+       a fetch and a readback, with ``ring_out_frame`` checked in every
+       cycle.
    * - F-3
      - medium
      - The interface and the integration notes counted from the rise of
@@ -409,24 +442,26 @@ same time through it.
      - Both count in edges from k and say that k can move by one. The
        start-up step asks for ``ring_in_frame`` low at each node for the
        first four edges after the rise, to have no frame dropped.
-     - Testbench run ring_reset_release, which sweeps the hop byte from
-       edge k-8 to k+4 and checks every byte that leaves.
+     - Part ring_reset_release:11 of run
+       ``+test=ring_reset_release:11,ring_reset_assert:12``,
+       which sweeps the hop byte from edge k-8 to k+4 and checks every byte
+       that leaves. make bench-netlist runs it on the routed netlist.
    * - F-4
      - low
      - A frame whose hop byte is sampled at edge k+2 is dropped although a
        low cycle came before it, since that cycle was sampled in reset. The
        interface spoke only of frames under way at the release.
      - The specification and the interface name this case.
-     - Testbench run ring_reset_release, hop byte at k+2.
+     - Part ring_reset_release:11 of run
+       ``+test=ring_reset_release:11,ring_reset_assert:12``, hop byte at k+2.
    * - F-5
      - low
      - A frame of ten or more bytes that meets no reset leaves each node cut
        to nine bytes, where release 1.0 forwarded all of it.
      - No change. The cut comes from the byte counter that the rule uses,
-       so no register is added to the routed layout, and no node executes
-       a frame of other than eight bytes in either release. The interface
-       states the cut.
-     - Testbench run ring, frames of 10 to 12 bytes.
+       so it needs no register of its own, and no node executes a frame of
+       other than eight bytes. The interface states the cut.
+     - Run ``+test=ring +seed=2``, frames of 10 to 12 bytes.
    * - F-6
      - low
      - During the synchronizer delay after a core reset asserts, the ring
@@ -434,7 +469,7 @@ same time through it.
      - No change. The interface defines acceptance by the synchronized ready
        bit, and a request caught in that window ends with the outcome
        aborted, as in release 1.0.
-     - Testbench runs resets and reset_transfer.
+     - Runs ``+test=resets +seed=5`` and ``+test=reset_transfer +seed=6``.
 
 Checks that held in this review: the synchronizer timing (release at k+1,
 first sample at k+2, earliest forwarded hop byte at k+3), a release before
@@ -447,7 +482,7 @@ the reset length of 320 ns.
 Review of the synchronized ring reset
 -------------------------------------
 
-Release 1.2 makes the ring reset assert at a ring_clk edge. The changed
+Release 1.2 made the ring reset assert at a ring_clk edge. The changed
 sections of the specification (Ring reset, Minimum length and the wrapper
 table), the interface (the ring reset paragraph and Where requests meet),
 the integration notes (Resets) and the new constraint were reviewed against
@@ -476,8 +511,10 @@ The rows give the state after the fixes.
        after it returns none, and the host sends every access whose fetch
        returns none again or confirms a write with a read. The interface
        table gives the outcome for each request edge.
-     - Testbench run ring_reset_assert, which fetches after every reset and
-       expects none, and checks the register against the request edge.
+     - Part ring_reset_assert:12 of run
+       ``+test=ring_reset_release:11,ring_reset_assert:12``,
+       which fetches after every reset and expects none, and checks the
+       register against the request edge.
    * - R12-2
      - medium
      - The path from ``ring_rst_n`` to the first stage was bounded to a
@@ -485,12 +522,14 @@ The rows give the state after the fixes.
        than the documents said, and a frame that the start-up step promised
        to pass could be dropped. The core reset's assertion was given as
        three core_clk cycles, without the pin's one-cycle bound.
-     - The path is bounded to 10 ns (``constraints/func_release_1_2.sdc``),
-       and the setup window is defined as the last 10 ns before an edge,
+     - The path is bounded to 10 ns (``constraints/func.sdc``), and the
+       setup window is defined as the last 10 ns before an edge,
        which holds that path. The core reset's assertion is counted as four
        cycles, and the minimum length derivation redone.
-     - Sign-off slack of the release 1.2 configuration. The path takes
-       1.33 ns at ss (run reset_eco).
+     - Sign-off slack and constrained checks on ``constraints/func.sdc``,
+       where a ``set_max_delay`` of 10 ns alone times the path. In make
+       check-handoff-constraints-bad the hand-off check fails on views
+       written with the bound at 40 ns.
    * - R12-3
      - medium
      - The specification said that the path from the second stage through
@@ -500,14 +539,15 @@ The rows give the state after the fixes.
      - The specification now says that the recovery check times the path to
        the reset pins and that the clear-to-output delay of the registers
        adds under 1 ns, and gives the figures.
-     - Sign-off recovery slack, and from release 1.3 the ring reset output
-       check (``make check-ring-reset-output``), which times the path from
-       the second stage through the reset pins and clear-to-output arcs to
-       ``ring_out_*`` with the timer's preset and clear arcs enabled, against
-       the 16 ns output budget: 16.63, 20.13 and 21.48 ns of setup slack at
-       ss, tt and ff (run release_1_3). It fails with a budget of 39 ns. The
-       bench checks on RTL and on the routed netlist with unit-delay cell
-       models that the outputs change within 2 ns of an edge.
+     - Sign-off recovery and removal slack, and make
+       check-ring-reset-output, which times the path from the second stage
+       through the reset pins and clear-to-output arcs to ``ring_out_*`` at
+       ss, tt and ff, with the timer's preset and clear arcs enabled,
+       against the 16 ns output budget. In its bad case
+       check-ring-reset-output-bad it fails with a budget of 39 ns. The edge
+       check of every run on the RTL, and of make bench-netlist on the
+       routed netlist with unit-delay cell models, requires the outputs to
+       change within 2 ns of an edge.
    * - R12-4
      - medium
      - Where requests meet had no row for a core reset and a ring reset
@@ -517,12 +557,13 @@ The rows give the state after the fixes.
        resets, the read data register, and the first edges at which each
        port takes a transfer again (Sector logic specification, Both
        resets).
-     - Testbench run both_resets_transfer (release 1.3): 106 cases of both
-       resets held for exactly 320 ns, at power-up from a random start
-       state and in each ring_clk cycle of a write frame, a read frame and
-       its fetch and each core_clk cycle of the handshakes after them, with
-       a strobe and a request at the first accepting edges. It passes on
-       the RTL and the routed netlist of release 1.2 (run release_1_3).
+     - Run ``+test=both_resets_transfer +seed=3``: 106 cases of both resets
+       held for exactly 320 ns, at power-up and in each ring_clk cycle of a
+       write frame, a read frame and its fetch and each core_clk cycle of
+       the handshakes after them, with a strobe and a request at the first
+       accepting edges. The sign-off build starts it from zero. make
+       bench-both-resets runs it from a random two-state start of every
+       register, and make bench-netlist on the routed netlist.
    * - R12-5
      - medium
      - The minimum length derivation gave no bound for an access in
@@ -533,8 +574,11 @@ The rows give the state after the fixes.
        of a memory read and two for a free edge), moves the refill to the
        release, and gives each release synchronizer two cycles of its own
        clock.
-     - Testbench run ring_reset_assert holds each reset for exactly 320 ns,
-       also during the handshake of a write.
+     - Part ring_reset_assert:12 of run
+       ``+test=ring_reset_release:11,ring_reset_assert:12``
+       holds each reset for exactly 320 ns, also during the handshake of a
+       write, and run ``+test=both_resets_transfer +seed=3`` holds both
+       resets for exactly 320 ns in each core_clk cycle of the handshakes.
    * - R12-6
      - medium
      - A reset pulse shorter than 320 ns had no defined outcome. With the
@@ -542,7 +586,7 @@ The rows give the state after the fixes.
        altogether.
      - The specification and the integration notes state that such a pulse
        is outside the specification and what it can do.
-     - No test: the bench holds every reset for at least 320 ns.
+     - Not tested: the testbench holds every reset for at least 320 ns.
    * - R12-7
      - medium
      - The reset table asked only for core_clk during a core reset, but the
@@ -550,7 +594,10 @@ The rows give the state after the fixes.
        stopped a request cut by the core reset is never withdrawn.
      - The table and the specification ask for both clocks during a core
        reset.
-     - No test: the bench keeps both clocks running.
+     - Not tested: the testbench keeps both clocks running through every
+       core reset after start-up. Between two parts of a run the ring clock
+       stops with no access in flight, and it starts again early in the
+       power-up reset of the next part.
    * - R12-8
      - low
      - Wording disagreed: the acknowledge "dropped" against "not sent", the
@@ -558,13 +605,14 @@ The rows give the state after the fixes.
        for a frame whose hop count changes, "status" against "outcome", and
        "its registers" for the cleared registers only.
      - Each wording is corrected.
-     - Document change only.
+     - Not tested: a change of wording only.
    * - R12-9
      - low
      - The integration notes asked the host to resend a frame that does not
        come back, with no time after which a frame counts as lost.
      - The notes give it: one ring_clk cycle per node and nine more.
-     - Document change only.
+     - Not tested as a rule for the host. Every run checks that the node
+       forwards a frame one ring_clk cycle later.
 
 Checks that held in this review: entry at the second edge after a fall far
 from an edge or just after one, and at the second or third inside a setup
@@ -581,7 +629,7 @@ at edge j+1; and neighbouring nodes reset one or two edges apart.
 Findings of release 1.3
 -----------------------
 
-Release 1.3 adds tests and checks on the design of release 1.2. Writing
+Release 1.3 added tests and checks on the design of release 1.2. Writing
 them and running them on the RTL and on the routed netlist brought up the
 rows below.
 
@@ -601,11 +649,13 @@ rows below.
        layout was signed off with the 10 ns of its own constraints.
      - The views are written from the constraints that the sign-off
        configuration reads, with a record of each file and its digest. The
-       model writer leaves ``set_max_delay`` out, so the models are byte
-       for byte those of release 1.2, and the bound reaches the integrator
-       through the func SDC view (Sector logic integration, Hand-off views).
-     - ``make check-handoff``, which fails on views written from the
-       release 1.0 constraints.
+       model writer leaves ``set_max_delay`` out, so the bound reaches the
+       integrator through the func SDC view (Sector logic integration,
+       Hand-off views).
+     - make check-handoff with its bad cases check-handoff-bad and
+       check-handoff-constraints-bad. In the second the check fails on views
+       written from constraints that bound ``ring_rst_n`` at 40 ns, as those
+       of release 1.0 did.
    * - R13-2
      - low
      - The ring output edge check of release 1.2 skipped unknown values, so
@@ -614,7 +664,11 @@ rows below.
        ring registers. The data bytes of a fetch before the first read are
        still skipped on a netlist, because the read data register is not
        reset.
-     - Every run of the release 1.3 testbench.
+     - The ring output check of every run. It can see an unknown value
+       only in the four-state runs on the routed netlist (make bench-netlist
+       and the workload run of make check-idle), since the sign-off
+       testbench runs in two states. make check-xprop also judges the ring
+       outputs for unknown values after the reset.
    * - R13-3
      - low
      - The check that the ring outputs are low just after the second edge
@@ -622,5 +676,87 @@ rows below.
        the unit-delay cell models of the routed netlist clear them, so the
        ring reset runs failed on that netlist in a race.
      - The check samples 1 ps after its window.
-     - Runs ring_reset_assert, ring_reset_release and resets pass on the
-       routed netlist of release 1.2 with the release 1.3 testbench.
+     - make bench-netlist, which runs ring_reset_assert:12,
+       ring_reset_release:11, resets:5 and both_resets_transfer:3 on the
+       routed netlist.
+
+Findings of release 2.0
+-----------------------
+
+Release 2.0 was laid out again from sources that hold the ring reset changes
+of releases 1.1 and 1.2, and its testbench took in every earlier run. The
+re-spin brought up the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 32 23
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R20-1
+     - medium
+     - The first placement of the 2.0 netlist held none of the eight
+       revision tie cells of ``u_revision``. The tie repair of the layout
+       tool had put a new tie cell beside each load and removed ties whose
+       loads a neighbour could serve, so one tie could drive a revision bit
+       and other logic at once, and a metal revision could no longer move
+       one bit alone.
+     - The placement sets the eight cells ``dont_touch`` before the tie
+       repair. The second placement kept each with its load on the LO pin
+       and the HI net without a load (Re-spin of release 2.0, Flow change
+       forced by the new netlist), and the layout check gained an item for
+       the revision cells.
+     - make check-layout, which requires each of the eight cells in place,
+       its loads on one pin and the minor revision of the sources, and
+       check-layout-bad, which moves bit 0 to its cell's HI pin, where the
+       check must fail on the value. The bad case plants no missing cell,
+       and no item checks that a revision cell drives only the read
+       multiplexer.
+   * - R20-2
+     - low
+     - A plain Verilator build of the release 1.3 testbench did not end.
+       Every test was called from one ``initial`` block, so all fourteen
+       were inlined into one C++ coroutine of 17.6 MB, which the compiler
+       had not finished after 35 minutes at its default optimization. The
+       sign-off command compiles such a function without optimization, so
+       only the plain build was affected.
+     - Each test runs in a process of its own, which waits until the run
+       names it. The largest coroutine is 2.5 MB (run review), and the
+       plain build ends in 365 s (Bench of release 2.0, Build time).
+     - Not tested: the plain build was run once by hand, and no target
+       repeats it. The sign-off bench check builds the testbench with its
+       own flags.
+   * - R20-3
+     - medium
+     - Control mutant 91 (``active`` inverted in the handshake busy flag)
+       still survives the sign-off mutant check. Run readback_reset gained
+       the closest test at the ports: a readback withdrawn by a ring reset
+       5 to 9 ring cycles after its status byte, then a control write whose
+       request rises at edge j of a second ring reset. The mutant performs
+       that write, as the design does.
+     - No change. A read withdrawn by such a reset leaves at most one gated
+       edge, which the synchronized request of the next write covers, so no
+       sequence at the ports tells the mutant from the design. It stays a
+       survivor for the reason of R3-1 (Bench of release 2.0, Control
+       mutant 91).
+     - make bench-gate-bad, which puts the mutant's change into a copy of
+       the RTL and requires the root gate probe of make bench-gate to fail
+       on it. No run of the sign-off testbench catches the mutant.
+   * - R20-4
+     - low
+     - The four-state check failed on the 2.0 layout with unknown ring
+       outputs in core cycles 3, 6 and 7. The synchronized ring reset
+       clears the ring output registers only just after the second
+       ring_clk edge of the reset, and the check judged them before that
+       edge.
+     - The check judges the ring outputs from the second ring_clk edge
+       after the reset (``+ring_settle_edges=2``, which release 1.2 passed
+       for its layout, is now its default), and the candidate outputs as
+       before (Re-spin of release 2.0, Flow change forced by the new
+       netlist).
+     - make check-xprop on the routed netlist. Its bad case check-xprop-bad
+       leaves a candidate register without reset, so no bad case plants a
+       ring output that stays unknown after the second edge.

@@ -9,31 +9,13 @@ inputs on the south edge. Ports, registers and the ring protocol are given
 in Sector logic interface, and the function and its derivations in Sector
 logic specification.
 
-These notes describe release 1.3, commit 7a9fd7b, which has the RTL and
-layout of release 1.2 and writes the hand-off views from the constraints of
-its sign-off (Hand-off views); run release_1_3 gave every figure of release
-1.2 below unchanged. Release 1.2, commit 72d6890, is the metal-only ECO of
-release 1.1 that makes the ring reset assert at a ring_clk edge (Resets). It rewires three
-pins of the ring reset synchronizer, and adds, moves or resizes no cell,
-pin or clock wire. Its sign-off runs, signoff_reset_eco and release_1_2, gave the sign-off
-slack, clock arrival and power figures of release 1.1 unchanged, and its
-frozen check holds the outline, pins, placement and clock tree. Release
-1.1, commit f8ab2e6, was the functional ECO of release 1.0 that drops a
-ring frame under way when a node leaves ring reset (step 2 of the start-up
-sequence). It added 7 cells in the ring node and moved no pin or cell. Its
-sign-off run, signoff_eco, gave the slack, clock arrival, skew and power
-figures quoted below unchanged but for the last digit of the mean ring_clk
-arrival at ss (1.848 ns), so the figures below hold for all three
-releases, but for the ring reset bound of release 1.2 (10 ns, Port
-budgets). They were
-first measured on release 1.0, commit deedf0c. Unless a row names another source, they come from run
-signoff_closure on the layout of commit 88ac7f6 (the sign-off run and the project's own checks on its
-layout) and from the committed constraints and sign-off configuration. Run
-release_1_0, the ``make signoff`` of release 1.0 from a clean checkout,
-rebuilt that layout byte for byte (the same ``final.def``), and its sign-off
-report and own checks gave every figure quoted here unchanged. The outline
-and the pin table are read from the routed layout,
-``build/layout/final.def``.
+These notes describe release 2.0. Its layout is built from the sources by
+the flow of release 1.0 and is not an ECO of an earlier layout. Unless a row
+names another source, the figures come from run release_2_0, the
+``make signoff`` of commit 851c157 from a clean clone (the sign-off run and
+the project's own checks on its layout), and from the committed constraints
+and sign-off configuration. The outline and the pin table are read from the
+routed layout, ``build/layout/final.def``.
 
 Outline
 -------
@@ -67,7 +49,8 @@ In a row that names several buses, bit *n* of each bus follows in the order
 given, before bit *n* + 1.
 
 The supply pins are the ends of the met5 straps at the west and east die
-edges. Power is described under Power.
+edges. Power is described under Power. The tables below are written from
+the routed layout by ``make pin-table``.
 
 .. include:: integration_pins.rst
 
@@ -75,12 +58,13 @@ Routing layers and keep-outs
 ----------------------------
 
 The block carries its own wiring on li1 to met4 over its whole area, so
-chip wiring must not cross it on those layers.
+chip wiring must not cross it on those layers. Signals are routed on met1 to
+met4.
 
 ===== ============================================================
 Layer Use inside the block
 ===== ============================================================
-li1   cell wiring and signal routing
+li1   cell wiring and cell pins, reached through mcon from met1
 met1  standard-cell rails, signal routing
 met2  signal routing, north and south pins
 met3  signal routing, west and east pins
@@ -105,23 +89,25 @@ balances it against the registers that drive or take the block's ports. The
 port budgets count from the mean clock arrival at the block's registers,
 which lies this insertion delay after the pin.
 
-========== ============ ============== ========= ======================================= ===========================
-Clock      Corner       Mean insertion Skew      Sinks                                   Source
-========== ============ ============== ========= ======================================= ===========================
-core_clk   ss_100C_1v60 6.27 ns        0.329 ns  every register and memory clock pin     check-skew, signoff_closure
-core_clk   tt_025C_1v80 3.43 ns        0.200 ns  every register and memory clock pin     check-skew, signoff_closure
-core_clk   ff_n40C_1v95 2.27 ns        0.153 ns  every register and memory clock pin     check-skew, signoff_closure
-ring_clk   ss_100C_1v60 1.847 ns       0.052 ns  the 70 port registers of ring_clk       clocks check, signoff_closure
-ring_clk   tt_025C_1v80 1.007 ns       0.034 ns  the 70 port registers of ring_clk       clocks check, signoff_closure
-ring_clk   ff_n40C_1v95 0.656 ns       0.020 ns  the 70 port registers of ring_clk       clocks check, signoff_closure
-========== ============ ============== ========= ======================================= ===========================
+========== ============ ============== =========
+Clock      Corner       Mean insertion Skew
+========== ============ ============== =========
+core_clk   ss_100C_1v60 6.308 ns       0.354 ns
+core_clk   tt_025C_1v80 3.434 ns       0.241 ns
+core_clk   ff_n40C_1v95 2.259 ns       0.185 ns
+ring_clk   ss_100C_1v60 1.606 ns       0.026 ns
+ring_clk   tt_025C_1v80 0.877 ns       0.015 ns
+ring_clk   ff_n40C_1v95 0.578 ns       0.008 ns
+========== ============ ============== =========
 
-The core_clk figures are from the extracted final layout of run
-signoff_closure, whose tree is balanced at its leaves after routing (Sector
-logic specification, Clock tree and gating). The skew is the spread of the
-latest arrivals over the pins without derates, and the skew target of 0.6 ns
-is met at every corner. The mean insertion and skew of ``ring_clk`` over
-every ring register are not given.
+The core_clk figures are taken over every register and memory clock pin by
+make check-skew on the extracted final layout, whose tree is balanced at its
+leaves after routing (Sector logic specification, Clock tree and gating).
+The skew is the spread of the latest arrivals over the pins without derates,
+and the target of 0.6 ns is met at every corner. The ring_clk figures come
+from the clocks check of sign-off over the 70 port registers of ring_clk,
+and the mean insertion and skew of ``ring_clk`` over every ring register are
+not given.
 
 The constraints drive both clock pins from sky130_fd_sc_hd__clkbuf_8
 (constraints/electrical.sdc). In both test modes ``test_mode`` switches the
@@ -155,10 +141,10 @@ In the test modes the data ports are ``hit_*``, ``inner_*``, ``ring_in_*``
 and ``scan_in`` as inputs and ``cand_*``, ``ring_out_*`` and ``scan_out`` as
 outputs, all timed on core_clk at 40 ns. ``scan_en`` is held at 0 in func and
 at 1 in shift. ``test_mode`` is static in every mode and has no budget. The
-resets have no port budget. ``core_rst_n`` is bounded to 9.98 ns and
-``ring_rst_n`` to 40 ns from the pin in func (10 ns to the first stage of
-its synchronizer from release 1.2), both are bounded to 40 ns in the test
-modes, and neither has a hold or removal check.
+resets have no port budget. In func ``core_rst_n`` is bounded to 9.98 ns
+and ``ring_rst_n`` to 10 ns from the pin to the first stage of its
+synchronizer (constraints/func.sdc). In the test modes both are bounded to
+40 ns, and neither has a hold or removal check in any mode.
 
 The sign-off limits are in signoff/sector_logic.limits.toml and agree with
 the constraints. Every input is driven by sky130_fd_sc_hd__buf_2, every output
@@ -195,39 +181,39 @@ cross the SRAMs and join their met4 supply pins at every crossing.
 The chip's supply ring joins the block at the west and east ends of its 27
 full-width met5 straps per net. The abstract gives each net 31 met5 straps
 as its supply pin, the 27 and four shorter ones. The feed points for the
-static drop analysis lie 1.6 um inside each die edge, at x = 1.600 and
-x = 1,791.020 um.
+static drop analysis lie 1.6 um inside each die edge, at x = 1.600 um in
+the west and x = 1,791.020 um in the east.
 
-===== ============ ====================== ======== ==============
+===== ============ ====================== ======== ===================
 Net   Feed points  y (um)                 Pitch    x (um)
-===== ============ ====================== ======== ==============
-VPWR  54           119.680 to 2,948.480   108.8 um 1.600, 1,791.020
-VGND  54           65.280 to 2,894.080    108.8 um 1.600, 1,791.020
-===== ============ ====================== ======== ==============
+===== ============ ====================== ======== ===================
+VPWR  54           119.680 to 2,948.480   108.8 um 1.600 and 1,791.020
+VGND  54           65.280 to 2,894.080    108.8 um 1.600 and 1,791.020
+===== ============ ====================== ======== ===================
 
 The points are written by the floorplan to build/layout/feed_points.toml,
-and those of the layout read here are the same as ``sources`` in the
-``[power]`` table of signoff/sector_logic.toml.
+and make check-layout compares them with ``sources`` in the ``[power]``
+table of signoff/sector_logic.toml.
 
 The static drop limit is 3% of the supply on each rail, 54 mV at tt,
 measured from the feed points. It is the block's share only. What the chip
 grid drops up to the feed points is not part of it and must be budgeted by
 the chip.
 
-============================= ====================================== ==========================
-Figure                        Value                                  Source
-============================= ====================================== ==========================
-Static drop, VPWR             0.22% (3.87 mV), limit 3%              signoff_closure
-Static drop, VGND             0.18% (3.32 mV), limit 3%              signoff_closure
-Power at tt, workload         106.9 mW, 57.3 mW of it in the SRAMs   signoff_closure
-SRAM power                    at least 4 mW each                     ``[power] macro_mw`` of the
-                                                                     sign-off limits
-Idle power                    3.55% of the load power at tt          check-idle, signoff_closure
-============================= ====================================== ==========================
+============================= ======================================= ==========================
+Figure                        Value                                   Source
+============================= ======================================= ==========================
+Static drop, VPWR             0.21% (3.84 mV), limit 3%               sign-off
+Static drop, VGND             0.18% (3.31 mV), limit 3%               sign-off
+Power at tt, workload         105.84 mW, 57.28 mW of it in the SRAMs  sign-off
+SRAM power                    at least 4 mW each                      ``[power] macro_mw`` of the
+                                                                      sign-off limits
+Idle power                    3.54% of the load power at tt           check-idle
+============================= ======================================= ==========================
 
 The workload runs two crossings per five core_clk cycles at 9.98 ns (bench
-run ``test=workload,seed=1``). At 1.80 V its 106.9 mW is about 59 mA. The
-peak current and the drop under switching were not analysed.
+run ``test=workload,seed=1``). At 1.80 V its 105.84 mW is about 58.8 mA.
+The peak current and the drop under switching were not analysed.
 
 Resets
 ------
@@ -289,14 +275,12 @@ and its outputs change only just after an edge, so a frame that passes it
 leaves whole or cut at a byte boundary, and a cut frame reaches the next
 node short and is not executed. The node then drops the rest of a frame
 that is under way when it leaves reset, and a dropped frame is lost whole.
-A frame returns to the host one ring_clk cycle per node after it
-was sent, so the host takes a frame that has not returned within that many
-cycles and nine more as lost, and resends it. A ring reset clears the
-outcome, so a fetch after it returns none, and a write or read that was
-accepted before the reset may or may not have been performed. The host
-sends every access whose fetch returns none again, or confirms a write
-with a read. Release 1.1 cleared the outputs at the moment ``ring_rst_n`` fell,
-and asked the host to assert it only while no frame passed the node.
+A frame returns to the host one ring_clk cycle per node after it was sent,
+so the host takes a frame that has not returned within that many cycles and
+nine more as lost, and resends it. A ring reset clears the outcome, so a
+fetch after it returns none, and a write or read that was accepted before
+the reset may or may not have been performed. The host sends every access
+whose fetch returns none again, or confirms a write with a read.
 
 In both test modes each reset comes straight from its port, past its
 synchronizer, and the tester holds it inactive.
@@ -353,14 +337,16 @@ directly and must not change during a test. ``scan_en`` has its own buffer
 tree to every scan register and to the test enable of every clock gate. In
 functional use both are held low.
 
-There are 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. In run
-signoff_closure they hold 640 or 641 flops each, 10,245 in all, and a shift
-simulation through every chain was clean (check-scan). The chains are
-stitched by location in the layout, so only the routed netlist drives
-``scan_out``, and the RTL ties it low. The chain order is that of the routed
-netlist (``build/layout/final.v``). Equivalence with the RTL was proved with
-``scan_en`` at 0 and without the scan outputs. No capture simulation was run,
-and test patterns are not given.
+There are 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``. They
+hold 640 or 641 flops each, 10,245 in all, and the shift simulation through
+every chain (make check-scan) gave 0 mismatches over 673 shift cycles. The
+chains are stitched by location in the layout, so only the routed netlist
+drives ``scan_out``, and the RTL ties it low. The chain order is that of the
+routed netlist (``build/layout/final.v``). Equivalence with the RTL is
+checked with ``scan_en`` at 0 and without the scan outputs. make equivalence
+proved the routed netlist equal to the RTL register by register and found
+no difference, but it does not look for glitches on clocks and resets. No
+capture simulation is run, and test patterns are not given.
 
 While the chains shift, every clock gate is open and the memories are
 clocked with chip selects that come from shifting registers, so their
@@ -390,28 +376,76 @@ View                                Content
                                     written from, with its SHA-256
 =================================== =========================================================
 
-Each view is written from the constraints that the sign-off configuration
-of the release reads for its mode. For release 1.2 (and 1.3, which has its
-layout) these are constraints/func_release_1_2.sdc for the timing models
-and the func view, and constraints/shift.sdc and constraints/capture.sdc
-for the test modes, each with the files that it sources. The timing models
-are written from the functional constraints without their driving cells and
-loads, and without the on-chip variation derates, so the chip must apply
-its own derate to the block. Their SRAM arcs come from the typical SRAM view
-at every corner.
+Every view is written from the constraints that the sign-off configuration
+reads for its mode: constraints/func.sdc for the timing models and the func
+view, and constraints/shift.sdc and constraints/capture.sdc for the test
+modes, each with the files that it sources. The timing models are written
+from the functional constraints without their driving cells and loads, and
+without the on-chip variation derates, so the chip must apply its own derate
+to the block. Their SRAM arcs come from the typical SRAM view at every
+corner.
 
-A Liberty model can't hold the 10 ns bound on ``ring_rst_n``, and the model
-writer leaves every ``set_max_delay`` out. The models give ``ring_rst_n`` a
+The timing models do not carry ``set_max_delay``, and a Liberty model can't
+hold the 10 ns bound on ``ring_rst_n``. The models give ``ring_rst_n`` a
 setup arc to ``ring_clk`` alone, the pin's path to the first synchronizer
-stage (at most 0.68 ns at ss, 0.34 ns at tt and 0.24 ns at ff in run
-release_1_3), and no hold arc. They are byte for byte those written from the
-release 1.0 constraints. The bound itself, and with it the setup window of
-the last 10 ns before an edge (Resets), is carried by the func view
-``sector_logic_func.sdc``. ``make check-handoff`` checks that each view was
+stage, and no hold arc. That path is at most 0.935 ns at ss, 0.528 ns at
+tt and 0.395 ns at ff, within the bound of 10 ns. The bound itself, and
+with it the setup window of the last 10 ns before an edge (Resets), travels
+in the func view ``sector_logic_func.sdc``, which the chip must read with
+the models. ``make check-handoff`` checks that each view was
 written from the constraints that sign-off reads, that the func view bounds
 ``ring_rst_n`` as those do, and that the models time it by the setup arc
-alone and within the bound. It fails on views written from
-constraints/func.sdc of release 1.0.
+alone and within the bound. It fails on views written from a copy of the
+constraints that bounds ``ring_rst_n`` at a whole ring period (make
+check-handoff-constraints-bad).
+
+Metal revision
+--------------
+
+The minor revision in bits 7:0 of ``id`` can be changed by a metal-only
+change of the release layout (Sector logic interface, Identifier). Bit *i*
+comes from the tie cell ``u_revision.g_bit[i].u_tie``, a
+sky130_fd_sc_hd__conb_1 whose HI and LO pins each drive a net of their own.
+In the layout as built the net of every bit, which runs to the read logic,
+is on the pin that ``REVISION_MINOR`` gives, and the other pin drives no
+load. make check-layout compares this with the sources. A bit is set by
+moving its net from the LO pin to the HI pin of the same cell, and cleared
+by the move back. The block code and the major revision are constants of
+the read logic and stay, and the major revision changes only with a new
+layout from the sources.
+
+Both pins of conb_1 are li1 shapes inside the cell, reached through an mcon
+via to met1. They lie side by side, 0.17 um apart (HI from x = 0.085 to
+0.605 um and LO from 0.775 to 1.295 um of the cell), and the via's li1 pad
+is the size of its cut and must lie inside the pin. The change is made on
+the signed-off routed database, ``build/layout/final.odb``, which already
+holds the fill and decap cells:
+
+#. The tie cell's HI and LO pins exchange nets, so the bit's net moves to
+   the other pin and keeps its wire to the read logic. No cell is added,
+   removed, moved or resized.
+#. Only the touched nets are routed again, incrementally, each from its new
+   pin to its own wire. A full routing pass also moves neighbouring wires
+   and clock trunks, so every other net is held in place while they are
+   routed, and their new wiring is spliced into the release layout.
+#. The layout is extracted and signed off again, with a frozen comparison
+   against the release layout that allows no cell change and no rerouted
+   net beyond the touched ones.
+
+The masks that change are mcon and the metal and via layers that the new
+and the removed wire use, from met1 up. li1, licon, poly, diffusion,
+implants and wells do not change. Where the router lays only the end of the
+wire between the two pins, the change lies on mcon and met1 alone. An XOR
+of li1 and every layer below it between the GDS files before and after the
+change must be empty.
+
+After the change ``id`` reads the new minor revision with the same block
+code and major revision, for example 0x534C0201 with bit 0 on HI.
+``REVISION_MINOR`` in ``sl_pkg``, the id value of the testbench model
+(``ID_VALUE`` in ``sl_model_pkg``) and the id that the reference comparison
+expects are set to the new value in the same change, so that the layout
+check, the equivalence check, the testbench and the reference comparison
+judge the changed layout.
 
 Estimates
 ---------

@@ -120,9 +120,7 @@ sees it end early at a byte boundary and does not execute it. A write or
 read to the node is performed if its request rose at or before edge j, may
 be if it rose at edge j+1, and is not if it rose later, and a fetch after
 the reset returns none in each case. ring_clk must run while ``ring_rst_n``
-is low, and a pulse shorter than 320 ns is outside the specification. Release 1.1 cleared the outputs at the
-moment ``ring_rst_n`` fell, so the next node could take a frame bit high
-with a partly cleared byte.
+is low, and a pulse shorter than 320 ns is outside the specification.
 
 After a ring reset a node forwards nothing until it has seen
 ``ring_in_frame`` low. A frame that is already under way when the node
@@ -134,9 +132,7 @@ falls inside the setup window of an edge (Sector logic specification, Ring
 reset). A frame whose hop byte is the first byte sampled is dropped as well,
 because the low cycle before it was sampled in reset. A frame passes when
 ``ring_in_frame`` is low at the fourth ring_clk edge after ``ring_rst_n``
-rises and the hop byte comes later. Release 1.0 forwarded a frame under way
-at the release unchanged, hop count included, so the next node could
-execute it.
+rises and the hop byte comes later.
 
 Commands and status
 ~~~~~~~~~~~~~~~~~~~
@@ -211,7 +207,7 @@ The address is 16 bits and every register and memory word is 32 bits.
 =================== ================ ========== ========== ====================================
 Address             Name             Access     Reset      Content
 =================== ================ ========== ========== ====================================
-0x0000              id               R          0x534C0100 block identifier
+0x0000              id               R          0x534C0200 block code and revision, see Identifier
 0x0001              control          R/W        0x00000081 output and band thresholds
 0x0002              status           R/W        0x00000000 crossing and overrun counters
 0x0100 to 0x0120    channel masks    R/W        0x00000000 mask words 0 to 32
@@ -224,6 +220,21 @@ write that ends in error changes nothing, and a read that ends in error
 loads zero into the read data register. A core reset returns every
 register to its reset value and keeps the memory contents. A ring reset changes none
 of them.
+
+Identifier
+^^^^^^^^^^
+
+===== ============== ====== ====== ==================================================
+Bits  Field          Access Value  Use
+===== ============== ====== ====== ==================================================
+7:0   minor revision R      0x00   metal revision of the layout, one tie cell a bit
+15:8  major revision R      0x02   release of the RTL and its layout
+31:16 block code     R      0x534C sector logic, "SL" in ASCII
+===== ============== ====== ====== ==================================================
+
+The value is fixed and no reset changes it. A metal revision of the layout
+can give the minor revision a new value, while the block code and the major
+revision stay (Sector logic integration, Metal revision).
 
 Control
 ^^^^^^^

@@ -2,8 +2,8 @@ Port record
 ===========
 
 The sector logic was first built on IHP SG13G2 and is ported to sky130 with
-the same RTL. Memories, clock cells and synchronizers sit behind the kit
-wrappers, so the port replaces the cells inside them, the libraries and the
+the same RTL. Memories, clock cells, synchronizers and the revision tie
+cells sit behind the kit wrappers, so the port replaces the cells inside them, the libraries and the
 constraints that name cells. The SG13G2 netlist is kept as a reference and
 runs beside the sky130 netlist in the simulator, as given in the Sector logic
 specification, section IHP reference.
@@ -46,26 +46,24 @@ Cells and memories
      - sg13g2_dfrbpq_1
      - sky130_fd_sc_hd__dfrtp_1
      - Two flip-flops with an active-low reset in each kit.
-   * - ``sl_reset_sync``, core
-     - sg13g2_dfrbpq_1, reset pin tied high by sg13g2_tiehi
-     - sky130_fd_sc_hd__dfxtp_1
-     - The core reset is sampled as data. SG13G2 has no flip-flop without a
-       reset pin.
-   * - ``sl_reset_sync``, ring
-     - sg13g2_dfrbpq_1, reset pin tied high by sg13g2_tiehi (releases 1.0
-       and 1.1: D tied high)
-     - sky130_fd_sc_hd__dfrtp_1, reset pin tied high by
-       sky130_fd_sc_hd__conb_1 (releases 1.0 and 1.1: D tied high)
-     - From release 1.2 the ring reset is sampled as data, as the core reset
-       is, and both kits tie the reset pins. The sky130 form keeps the reset
-       flip-flops and tie cell of the routed layout under their block name
-       ``g_async_assert`` (parameter ``TIED_RESET_PINS``), while SG13G2 uses
-       its synchronous-assertion form ``g_sync_assert``, so register names
-       differ between the kits in this block only.
+   * - ``sl_reset_sync``
+     - two sg13g2_dfrbpq_1, ``u_first`` and ``u_second``, reset pins tied
+       high by sg13g2_tiehi ``u_tie``
+     - two sky130_fd_sc_hd__dfxtp_1, ``u_first`` and ``u_second``
+     - Both resets are sampled as data, so each domain enters and leaves
+       reset at an edge of its clock. SG13G2 has no flip-flop without a
+       reset pin. The register names are the same in both kits.
    * - Reset bypass
-     - sg13g2_mux2_2
-     - sky130_fd_sc_hd__mux2_4
+     - sg13g2_mux2_2 ``u_bypass``
+     - sky130_fd_sc_hd__mux2_4 ``u_bypass``
      - Selects the port reset in test mode.
+   * - ``sl_revision``
+     - sg13g2_tiehi ``g_bit[i].g_high.u_tie`` for a bit of 1,
+       sg13g2_tielo ``g_bit[i].g_low.u_tie`` for a bit of 0
+     - sky130_fd_sc_hd__conb_1 ``g_bit[i].u_tie``, the bit on HI or LO
+     - Minor revision of ``id``, one tie cell a bit. The sky130 cell has
+       both pins, so a bit can be rewired in metal. The reference is never
+       placed and takes the cell of the bit's value.
    * - Clock buffers
      - none
      - chosen by the clock tree builder of the layout, then chains of
@@ -110,6 +108,24 @@ Cells and memories
        hides long met4 runs into small gates from the router's antenna check
        (22 nets in the first full sign-off run). Sign-off reads the platform's
        views, and so does the layout.
+
+Wrapper ports
+~~~~~~~~~~~~~
+
+These two wrappers have the same ports in both kits. ``sl_reset_sync`` has
+no parameters, and both of its instances, ``u_core_reset_sync`` and
+``u_ring_reset_sync``, take the one form.
+
+================= ================ ===== ===== ==========================================
+Wrapper           Port             Dir   Width Use
+================= ================ ===== ===== ==========================================
+``sl_reset_sync`` ``clk``          in    1     clock of the domain
+``sl_reset_sync`` ``rst_n``        in    1     reset from the port, active low
+``sl_reset_sync`` ``test_mode``    in    1     passes ``rst_n`` straight to the output
+``sl_reset_sync`` ``rst_n_sync``   out   1     reset of the domain
+``sl_revision``   ``MINOR``        param 8     minor revision, 0x00 by default
+``sl_revision``   ``minor``        out   8     minor revision to the read logic of ``id``
+================= ================ ===== ===== ==========================================
 
 Constraints
 -----------
@@ -163,60 +179,35 @@ Reference results
 
 ``make reference_synth`` builds the reference netlist and ``make reference``
 runs the comparison. The sky130 side is the routed netlist,
-``build/layout/final.v``. The figures below are those of run release_1_0,
-the ``make signoff`` of release 1.0 (commit deedf0c), which runs both. The
-testbench loads every map word that a crossing can read through the ring,
-then runs crossings at two per five cycles and at one every two cycles with
-ring reads and a threshold write beside them. Both netlists start from
-unknown memory contents.
+``build/layout/final.v``, and ``make signoff`` runs both. The testbench
+loads every map word that a crossing can read through the ring, then runs
+crossings at two per five cycles and at one every two cycles with ring reads
+and a threshold write beside them. Both netlists start from unknown memory
+contents. A ring run follows, with a control write at hop counts 0 and 1, in
+which the ring reset is released in each of 12 cycles around the frame (24
+releases) and asserted at four points of it (8 assertions).
 
 The sky130 cells run as unit-delay functional models. The SG13G2 cell models
 have no delays, so their flip-flops are given 1 ns from clock to output by
 an SDF file, to keep the gated and free clock branches from racing.
 
-============================================== ==========================
+============================================== ==============================
 Figure                                         Result
-============================================== ==========================
-SG13G2 cells (SRAMs included)                  44,205
+============================================== ==============================
+SG13G2 cells (SRAMs included)                  44,212
 SG13G2 registers                               10,245
 SG13G2 area                                    2.62 mm²
-Setup slack at 9.98 ns, slow corner (estimate) +1.15 ns
+Setup slack at 9.98 ns, slow corner (estimate) +1.63 ns
 Map and register writes through the ring       2,521
 Crossings                                      1,350
 Core cycles and ring cycles compared           155,163 and 38,712
-Mismatches                                     0
+Ring run: core and ring cycles compared        6,609 and 1,649
+Mismatches                                     0 in the workload and ring run
 Altered netlist, two pT bits exchanged         98 mismatches, run fails
-============================================== ==========================
+============================================== ==============================
 
 The slack is the synthesis estimate of wires, clock tree and port buffers,
-because the reference is never placed. Its latest path runs from the output
-threshold register to the confirmation address. ``make reference_bad``
-exchanges bits 11 and 12 of ``cand_first`` in a copy of the reference netlist
-and passes only when the comparison fails on it. Only ``PIVOT_PASSES`` = 1
-was compared, and only functional models were run.
-
-Release 1.1
------------
-
-The functional ECO of release 1.1 changes the next state of the ring node's
-frame register only. It substitutes no memory, clock gate or clock buffer,
-adds no register and changes no constraint, so the substitutions and
-constraints above stand for both releases. The reference netlist is
-synthesized again from the patched RTL (``make eco-reference``), and the
-comparison adds a ring run in which the ring reset is released in each
-cycle of a frame, with hop counts 0 and 1. The figures are those of the own
-checks run beside run signoff_eco, on the ECO layout of commit 5912665.
-
-============================================== ==========================
-Figure                                         Result
-============================================== ==========================
-SG13G2 cells (SRAMs included)                  44,271
-Setup slack at 9.98 ns, slow corner (estimate) +1.84 ns
-Core cycles and ring cycles compared           155,163 and 38,712
-Ring run: releases, core and ring cycles       24, 5,126 and 1,279
-Mismatches                                     0
-Release 1.0 sky130 netlist in the ring run     72 mismatches on ``ring_out_frame``
-============================================== ==========================
-
-The last row compares the synthesized netlist of the release 1.0 RTL with
-the reference of the patched RTL, and was run by hand, not by a make target.
+because the reference is never placed. ``make reference_bad`` exchanges
+bits 11 and 12 of ``cand_first`` in a copy of the reference netlist and
+passes only when the comparison fails on it. Only ``PIVOT_PASSES`` = 1 is
+compared, and only functional models are run.

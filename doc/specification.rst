@@ -6,7 +6,8 @@ each bunch crossing and returns the two best muon candidates of that
 crossing. It is one flat level, ``sector_logic``, built on sky130_fd_sc_hd
 with twelve sky130_sram_2kbyte_1rw1r_32x512_8 macros, and the same RTL is
 synthesized on IHP SG13G2 as a reference. Only the wrappers around memories,
-clock cells and synchronizers differ between the two kits.
+clock cells, synchronizers and the revision tie cells differ between the two
+kits.
 
 Ports, registers and the register ring are given in Sector logic interface.
 
@@ -183,6 +184,25 @@ register. They reset to 1 and 8. The overrun counter (16 bits, saturating)
 and the crossing counter (16 bits, wrapping) are in the status register, and
 a write to it clears both.
 
+Identifier
+~~~~~~~~~~
+
+The read-only id register reads 0x534C0200. Bits 31:16 hold the block code
+0x534C, bits 15:8 the major revision 0x02 and bits 7:0 the minor revision
+0x00. The block code and the major revision are constants of the read
+multiplexer. Each minor revision bit comes from a tie cell of its own in
+``sl_revision`` (instance ``u_revision``) and enters the read multiplexer as
+a signal, so the value is not folded into its gates. On sky130 bit *i* is
+wired to the HI or the LO pin of the sky130_fd_sc_hd__conb_1 cell
+``u_revision.g_bit[i].u_tie``, as ``REVISION_MINOR`` in ``sl_pkg`` gives.
+
+Tie repair in the layout would replace these cells with new ones beside
+their loads, so they are set dont_touch before it, and each cell keeps both
+pins with the bit on one of them. A metal-only change can then give the
+minor revision a new value by moving a bit's wire to the other pin of the
+same cell (Sector logic integration, Metal revision). The block code and the
+major revision change only with a new layout.
+
 Pipeline
 --------
 
@@ -270,10 +290,10 @@ Core reset
 ~~~~~~~~~~
 
 ``core_rst_n`` is active low. Its assertion and its release both pass through
-a two-stage synchronizer on core_clk, so the core domain enters and leaves
-reset at a core_clk edge. An asynchronous assertion would clear the memory
-control registers and the memory clock gate enables at an arbitrary time
-during a ring write, and a memory could then see a short clock pulse or a
+the two-stage synchronizer ``u_core_reset_sync`` on core_clk, so the core
+domain enters and leaves reset at a core_clk edge. An asynchronous assertion
+would clear the memory control registers and the memory clock gate enables
+at an arbitrary time during a ring write, and a memory could then see a short clock pulse or a
 control change inside its setup window. With the assertion synchronized, an
 access that a memory latched at an edge completes, and the clearing of its
 controls after that edge is a timed path. core_clk must run while
@@ -296,20 +316,20 @@ reset cuts is reported as aborted at the next fetch.
 Ring reset
 ~~~~~~~~~~
 
-``ring_rst_n`` is active low. From release 1.2 its assertion and its
-release both pass through a two-stage synchronizer on ring_clk, as those of
-the core reset do on core_clk, so the ring domain enters and leaves reset
-just after a ring_clk edge, and every ring output changes only just after a
-ring_clk edge, in reset and out of it. ring_clk must run while
+``ring_rst_n`` is active low. Its assertion and its release both pass
+through the two-stage synchronizer ``u_ring_reset_sync`` on ring_clk, which
+has the form of the core reset synchronizer, so the ring domain enters and
+leaves reset just after a ring_clk edge, and every ring output changes only
+just after a ring_clk edge, in reset and out of it. ring_clk must run while
 ``ring_rst_n`` is low, or the node never enters reset. The reset clears the
 ring node's frame state, request, outcome and output registers. The command,
 address and data registers of the handshake and the read data register are
 not reset. The core keeps running with its configuration.
 
 The path from the ``ring_rst_n`` pin to the first stage is bounded to 10 ns,
-a quarter of the ring period (``constraints/func_release_1_2.sdc``). The
-setup window of an edge below is the last 10 ns before it, which holds that
-path and the first stage's setup time. A fall or a rise outside the window
+a quarter of the ring period, in constraints/func.sdc. The setup window of
+an edge below is the last 10 ns before it, which holds that path and the
+first stage's setup time. A fall or a rise outside the window
 counts at the first edge after it, and one inside it at that edge or the
 next.
 
@@ -322,19 +342,30 @@ the next as j, so the entry comes at the second or the third edge after the
 fall. Up to edge j the node works as usual. What the cleared registers take
 at edge j+1 is cleared within that cycle: ``ring_out_frame`` and
 ``ring_out_data`` can change just after edge j+1, are low before edge j+2,
-and stay low for the rest of the reset. The recovery check at the reset pins
-of the ring registers times the path from the second stage to those pins (in
-run reset_eco 38.27 ns of recovery slack, and the worst ring output register
-has 36.08 ns). The sign-off timing leaves the clear-to-output arcs of the
-registers out of its path search, so the project's ring reset output check
-times the whole path from the second stage through the reset pins and those
-arcs to ``ring_out_frame`` and ``ring_out_data``, against the port budget of
-the ring outputs (16 ns outside the block, with the derates and uncertainty
-of sign-off). In run release_1_3 the last ring output settles 8.93 ns after
-the ring_clk edge at the block's pin at ss, with 16.63 ns of setup slack
-(20.13 ns at tt and 21.48 ns at ff), and the hold slack is 3.52, 1.69 and
-1.01 ns. The next node therefore takes this node's
-outputs as usual up to edge j+1 and low from edge j+2 on:
+and stay low for the rest of the reset.
+
+The recovery check at the reset pins of the ring registers times the path
+from the second stage to those pins. The sign-off timing leaves the
+clear-to-output arcs of the registers out of its path search, so the
+project's ring reset output check (make check-ring-reset-output) times the
+whole path from the second stage through the reset pins and those arcs to
+``ring_out_frame`` and ``ring_out_data``, against the port budget of the ring
+outputs (16 ns outside the block, with the derates and uncertainty of
+sign-off). On the final layout the whole path meets that budget at every
+corner:
+
+=============================================== ==================================================================
+Figure                                          Value
+=============================================== ==================================================================
+Recovery slack, worst ring register             36.805 ns at ss (``u_ring_node.byte_count[0]``)
+Recovery slack, worst ring output register      36.879 ns at ss (``ring_out_frame``)
+Last ring output after the ring_clk edge, ss    7.803 ns (``ring_out_frame``)
+Output path setup slack at ss, tt and ff        17.563, 20.631 and 21.786 ns
+Output path hold slack at ss, tt and ff         3.629, 1.755 and 1.066 ns
+=============================================== ==================================================================
+
+The next node therefore takes this node's outputs as usual up to edge j+1
+and low from edge j+2 on:
 
 - A frame whose last byte this node samples at edge j or earlier leaves
   whole, as the node forwards it (hop count decremented, and at the
@@ -362,11 +393,6 @@ A shorter pulse is outside this specification. One that spans no edge
 outside its setup window can be missed altogether, and one of a few cycles
 can release the node before the handshakes are cleared.
 
-In release 1.1 the assertion was asynchronous and cleared the outputs at the
-moment ``ring_rst_n`` fell, along paths of different delay, so a next node
-could take a frame bit high with some data bits already cleared (design
-review F-1).
-
 After a ring reset the node forwards no byte until it has seen
 ``ring_in_frame`` low. Its byte counter leaves reset at its saturated value,
 nine, and returns to 0 only at an edge with ``ring_in_frame`` low.
@@ -392,7 +418,8 @@ The same counter bounds every frame. Bytes 0 to 8 of a frame are forwarded,
 and from byte 9 on ``ring_out_frame`` is low, so a frame that runs past nine
 bytes leaves cut to nine. No node executes a frame of other than eight
 bytes, so this changes no outcome. A frame of at most nine bytes that meets
-no reset passes every node as in release 1.0, cycle for cycle.
+no reset passes every node one ring_clk cycle later, with only the hop count
+and the fields of the addressed node changed.
 
 Both resets
 ~~~~~~~~~~~
@@ -449,9 +476,9 @@ its request and record the abort (40 ns). That is 160 ns, and 320 ns leaves
 twice that. The chain needs ring_clk as well as core_clk, so both clocks
 must run while ``core_rst_n`` is low.
 
-For the ring reset (release 1.2), the domain enters reset at the second or
-third ring_clk edge after the fall and leaves it at the second or third edge
-after the rise (Ring reset). With the same phase at both ends the two delays
+For the ring reset, the domain enters reset at the second or third ring_clk
+edge after the fall and leaves it at the second or third edge after the rise
+(Ring reset). With the same phase at both ends the two delays
 are equal, and a fall or a rise inside a setup window moves one end by an
 edge, so a low time of eight cycles holds the ring domain in reset for at
 least seven full ring_clk cycles (280 ns) and lets the first stage sample
@@ -525,26 +552,39 @@ mm² of the die plan. Cells of 0.85 mm² and the macros then fill about 73% of
 the core. The floorplan check reports the utilization, the ratio of cell and
 macro area to the core area, and the aspect ratio.
 
-The synthesized netlist has A = 449,655 um², half the plan, which gives
-W = 285.66 um, a core of 1,772.4 by 2,951.2 um and a die of 1,792.6 by
-2,973.0 um (5.33 mm²). The core is 1.665 times as tall as it is wide, so the
-aspect ratio of about 1.4 is not met at 55% utilization. Three floorplans
-with a lower stack were tried (runs/floorplan_attempts.rst). The best that
-routed, with narrower channels sized by their measured load and the column
-select of the read-only window words placed beside their pins, reached
-1.606 and was not taken, for its longer clock tree and its narrower west pin
-pitch. A ratio of 1.4 at this band area would leave 46 um for the five row
-channels and both margins together, where one channel mouth alone must pass
-165 to 220 nets.
+The synthesized netlist gives the outline below (floorplan log of the
+release run). The core is 1.665 times as tall as it is wide, so the aspect
+ratio of about 1.4 is not met at 55% utilization, and the floorplan check
+lists it as open.
+
+===================================== ====================================
+Item                                  Figure
+===================================== ====================================
+Cell area A                           449,540 um²
+West band width W                     285.66 um
+Core                                  1,772.38 x 2,951.20 um
+Die                                   1,792.62 x 2,972.96 um (5.33 mm²)
+Aspect ratio, core height over width  1.665
+===================================== ====================================
+
+The netlist of release 1.0 (A = 449,655 um²) gave the same band width and
+outline, and three floorplans with a lower stack were tried on it
+(Floorplan attempts for the aspect ratio, Results). The best that routed,
+with narrower channels sized by their measured load and the column select
+of the read-only window words placed beside their pins, reached 1.606 and
+was not taken, for its longer clock tree and its narrower west pin pitch. A
+ratio of 1.4 at that band area would leave 46 um for the five row channels
+and both margins together, where one channel mouth alone must pass 165 to
+220 nets.
 
 The planned size follows from the first synthesis as well. The full
 function, with every pivot channel evaluated in each cycle, maps to about
-40,000 cells (39,573 with 10,245 registers), and the planned size is
+40,000 cells (39,558 with 10,245 registers in release 2.0), and the planned size is
 corrected to that from the 80,000 placed instances first estimated. The
 sign-off limits plan twice the corrected size, 80,000 cells, and their size
-check allows up to 120,000. The die area goal of at most 5.6 mm² is the
-5.33 mm² of the outline at 55% starting utilization for the frozen RTL, with
-5% left for closure.
+check allows up to 120,000. The die area goal of at most 5.6 mm² was set
+from the 5.33 mm² outline of the release 1.0 netlist at 55% starting
+utilization, with 5% left for closure.
 
 Regions
 ~~~~~~~
@@ -714,13 +754,15 @@ The builder balances on its own wire estimate, which does not foretell the
 routed tree. On the layout of run signoff_final it estimated 0.16 ns of skew,
 and the extracted layout spread over 0.74 ns at ss. The mean arrivals at the
 leaves of a tree, estimated after global routing and after placement,
-correlated with the extracted ones by only 0.72 and 0.48 (runs/clock_tree_trials.rst).
+correlated with the extracted ones by only 0.72 and 0.48 (Clock tree trials
+for the core skew, The builder's estimate and the extraction).
 The tree is therefore balanced again after routing, on the extracted wires at
 ss. A leaf is the buffer or clock gate that drives register or memory clock
 pins. The first round takes the latest mean arrival over the pins of a leaf
 as its target. In each round, a leaf whose pins arrive on average more than
 0.3 ns before the target gets a chain of sky130_fd_sc_hd__clkbuf_1 cells at
-its input, enough to bring it inside that spread, and a leaf that its chain
+its input, the last one sized up to clkbuf_8 by the leaf's input load,
+enough to bring it inside that spread, and a leaf that its chain
 has made later than the target loses cells. The last chain cell drives only
 the leaf's input, so the slew at the register pins is that of the leaf as
 built. The chains take the gaps of three sites or more that the decap cells
@@ -731,9 +773,10 @@ ns spread of the leaf means, with the spread inside a leaf, is a step toward
 the limit and not its test: the skew is judged over the pins at every corner
 by make check-skew on the extraction of the final layout, and a miss stays
 listed in signoff/pending. The chain cells scale across the corners much as
-the tree does (clkbuf_1 is 2.7 times slower at ss than at ff, and the tree's
-insertion 2.8 times), but the wire in the difference between two leaves
-does not, so tt and ff are judged on their own extraction as well.
+the tree does (clkbuf_1 is 2.7 times slower at ss than at ff, and the
+insertion delay of the release 1.0 tree 2.8 times), but the wire in the
+difference between two leaves does not, so tt and ff are judged on their own
+extraction as well.
 
 In both test modes the clock mux gives the ring domain core_clk, and the
 tree below the mux is built with the rest of core_clk, so shift and capture
@@ -754,18 +797,18 @@ at the centre of its sinks, 0.24 ns shorter on the placement, spread over
 die, and the spread by the error of the estimate, which the balance on the
 extracted wires removes.
 
-As built, the balance converged in three rounds and added 916 chain cells
-to the leaves of the tree, which has up to 30 buffer levels. The mean clock
+As built, the balance converged in three rounds and added 1,051 chain cells
+to the leaves of the tree, which has up to 28 buffer levels. The mean clock
 arrival at the registers and memory clock pins and the core skew over them,
-from the extracted final layout of run signoff_closure (make check-skew),
-are:
+from the extracted final layout (make check-skew), are below. The skew is
+within the 0.6 ns limit at every corner.
 
 ============ ============ =========
 Corner       Mean arrival Skew
 ============ ============ =========
-ss_100C_1v60 6.27 ns      0.329 ns
-tt_025C_1v80 3.43 ns      0.200 ns
-ff_n40C_1v95 2.27 ns      0.153 ns
+ss_100C_1v60 6.308 ns     0.354 ns
+tt_025C_1v80 3.434 ns     0.241 ns
+ff_n40C_1v95 2.259 ns     0.185 ns
 ============ ============ =========
 
 Power grid
@@ -820,8 +863,8 @@ reset bypass of the test modes is given under Clocks, resets and modes. Its
 multiplexer is listed as a test-mode crossing, and the shift simulation
 passes both values through every reset synchronizer register. The project's
 own checks are that shift simulation through every chain and a four-state
-simulation in which no control output is unknown after reset (from release
-1.2 the ring outputs from the second ring_clk edge of the ring reset).
+simulation in which no control output is unknown after reset (the ring
+outputs from the second ring_clk edge of the ring reset).
 
 Budgets
 -------
@@ -879,26 +922,32 @@ IHP reference
 The same RTL is synthesized on IHP SG13G2 as a reference netlist. Only the
 wrappers differ.
 
-================== ========================================== ===============================
+================== ========================================== =========================================
 Wrapper            sky130                                     SG13G2
-================== ========================================== ===============================
+================== ========================================== =========================================
 ``sl_sram_512x32`` sky130_sram_2kbyte_1rw1r_32x512_8          RM_IHPSG13_2P_512x32_c2_bm_bist
 ``sl_clock_gate``  sky130_fd_sc_hd__sdlclkp_4                 sg13g2_slgcp_1
 ``sl_clock_mux``   sky130_fd_sc_hd__mux2_4                    sg13g2_mux2_2
 ``sl_sync``        sky130_fd_sc_hd__dfrtp_1                   sg13g2_dfrbpq_1
-``sl_reset_sync``  sky130_fd_sc_hd__dfxtp_1 (core reset),     sg13g2_dfrbpq_1, sg13g2_mux2_2
-                   sky130_fd_sc_hd__dfrtp_1 with its reset
-                   pin tied off (ring reset),
-                   sky130_fd_sc_hd__mux2_4
-================== ========================================== ===============================
+``sl_reset_sync``  sky130_fd_sc_hd__dfxtp_1,                  sg13g2_dfrbpq_1, sg13g2_tiehi,
+                   sky130_fd_sc_hd__mux2_4                    sg13g2_mux2_2
+``sl_revision``    sky130_fd_sc_hd__conb_1, one a bit         sg13g2_tiehi or sg13g2_tielo, one a bit
+================== ========================================== =========================================
 
 In ``sl_sram_512x32`` port 0 is on port A of the SG13G2 macro and port 1 on
 port B, with A_DLY and B_DLY tied high. Port A writes whole words and port B
-only reads. SG13G2 has no flip-flop without a reset pin, so both reset
-synchronizers, which sample the reset as data, tie that pin inactive. The
-sky130 ring reset synchronizer does the same with the reset flip-flops of
-release 1.1, which the metal-only change of release 1.2 rewired (parameter
-``TIED_RESET_PINS``), so both kits now build the same structure.
+only reads.
+
+Both resets use the same ``sl_reset_sync``: two flip-flops, ``u_first`` and
+``u_second``, sample the reset as data, and the bypass multiplexer
+``u_bypass`` takes the port reset in test mode. SG13G2 has no flip-flop
+without a reset pin, so its wrapper ties that pin high with sg13g2_tiehi.
+The instance names of both kits are the same.
+
+The sky130 ``sl_revision`` gives every bit a conb_1 with both pins, so that
+a bit can be rewired in metal (Identifier). The reference is never placed,
+so the SG13G2 wrapper takes sg13g2_tiehi for a bit of 1 and sg13g2_tielo for
+a bit of 0. Both read the same minor revision.
 
 The SG13G2 macro returns read data within the cycle and the sky130 macro
 after the falling edge. Both are captured at the next rising edge, so the two
@@ -909,7 +958,9 @@ and the rule keeps the netlists equal where the macros differ.
 
 The reference netlist and the final sky130 netlist run the sustained workload
 side by side in the simulator, after the same map contents are loaded
-through the ring. ``cand_strobe``, ``cand_first``, ``cand_second``,
+through the ring. A ring run follows, in which the ring reset is released in
+each cycle around a frame and asserted at four points of one, with hop
+counts 0 and 1. ``cand_strobe``, ``cand_first``, ``cand_second``,
 ``ring_out_frame`` and ``ring_out_data`` must be equal in every cycle.
 ``scan_out`` is left out, because only the sky130 netlist has stitched
 chains.
@@ -917,80 +968,31 @@ chains.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 90f3b86, the last change that the layout runs
-called for (ring readback selects). From this commit on, an RTL change needs
-a reason from a sign-off report, a review item or a failing test, and the
-coverage check runs in continuous integration with the bench, mutant and
-layout checks.
+The RTL of release 2.0 is frozen. An RTL change needs a reason from a
+sign-off report, a review item or a failing test, and the coverage check
+runs in continuous integration with the bench, mutant and layout checks. A
+new minor revision is made in metal on the layout of the release, with the
+sources following it (Sector logic integration, Metal revision).
 
-Release 1.0
------------
+Release history
+---------------
 
-Release 1.0 is commit deedf0c. Run release_1_0, one ``make signoff`` from a
-clean checkout of that commit with an empty build folder, rebuilt the block
-from its sources, and the sign-off command ended with SIGNOFF PASS (30
-checks passed), as it did again with the release bars; every own check of
-the project passed on the same layout.
-The layout is byte for byte the one of run signoff_closure, whose figures
-this specification quotes. The outline's aspect ratio, 1.67 against about
-1.4 (section Floorplan), is the one target that stays open in this release.
+======= ====================== ===============================================================
+Release Commit                 Change
+======= ====================== ===============================================================
+1.0     deedf0c                first sign-off, with the ring reset asserted asynchronously
+1.1     f8ab2e6                functional ECO on the layout of 1.0: a node drops a frame under
+                               way when it leaves ring reset and cuts a frame to nine bytes
+1.2     72d6890                metal-only ECO on the layout of 1.1: the ring reset asserts at a
+                               ring_clk edge, its path bounded to 10 ns
+1.3     7a9fd7b                layout of 1.2, with testbench runs of both resets together, the
+                               ring reset output check and hand-off views from the release's
+                               constraints
+2.0     851c157                new layout from the sources with the rules of 1.1 to 1.3 in the
+                               RTL, and the id register at 0x534C0200 with its minor revision
+                               from tie cells
+======= ====================== ===============================================================
 
-Release 1.1
------------
-
-Release 1.1 adds the ring reset rule of section Ring reset as a functional
-ECO on the routed layout of release 1.0. The RTL change is the patch
-``eco/ring_frame_drop.patch``, which the build applies to a copy of the
-sources, so the RTL of release 1.0 stays frozen and ``make final`` rebuilds
-its layout byte for byte. The ECO copies the new cone of the frame register
-into that layout, with 7 cells added and no cell of the release moved,
-resized or removed. Run signoff_eco of its own configuration, with the same
-locked limits and a frozen table against the release 1.0 layout, ended
-with SIGNOFF PASS (30 checks passed).
-Release 1.1 is commit f8ab2e6, built and signed off from a clean checkout
-in run release_1_1.
-
-Release 1.2
------------
-
-Release 1.2 makes the ring reset assert at a ring_clk edge (section Ring
-reset), which closes design review F-1. The RTL change is the patch
-``eco/ring_reset_sync.patch``, applied after the patch of release 1.1 to a
-copy of the sources, so the sources and layout scripts of releases 1.0 and
-1.1 are unchanged and rebuild their layouts byte for byte. The change is
-metal-only: the two flip-flops and the tie cell of the ring reset
-synchronizer in the routed layout of release 1.1 are rewired, so that the
-first flip-flop samples ``ring_rst_n`` and the tie cell holds both reset
-pins. No cell is added, removed, moved or resized, fill and decap
-included. Three nets change their pins and are rerouted on met1 and met2,
-and the masks li1, mcon, met1, via and met2 change, while via2 to met5 are
-those of release 1.1. The functional constraints of the release
-(``constraints/func_release_1_2.sdc``) bound the ring reset to 10 ns at the
-synchronizer's first stage. The sign-off configuration
-``signoff/sector_logic_reset_eco.toml`` holds the layout of release 1.1 as
-its frozen start. Release 1.2 is commit 72d6890, built and signed off from
-a clean checkout in run release_1_2, which ended with SIGNOFF PASS (30
-checks passed), with the sign-off slack of release 1.1 unchanged in every
-mode and corner.
-
-The ``id`` register still reads 0x534C0100. Its value is folded into the
-gates of the read multiplexer, so a higher revision needs the select of
-``id`` in the read logic of a bit that now reads 0, and that takes a gate
-input that no cell of the layout has free. No input of that logic is tied
-to a constant: the 76 tie cells of the layout drive only flip-flop data
-pins and antenna diodes. Wiring alone could only clear the revision bit,
-which would read as release 0.
-
-Release 1.3
------------
-
-Release 1.3 has the RTL and the layout of release 1.2 and changes the
-verification and the hand-off views. The patch ``eco/release_1_3_bench.patch``,
-applied after the two earlier patches to a copy of the sources, changes the
-testbench alone: it adds the run both_resets_transfer (section Both resets)
-and fails on an unknown ring output once the node has been in reset. The
-ring reset output check times the path from the synchronizer through the
-clear arcs of the ring output registers (section Ring reset). The timing
-models of the hand-off views are written from the constraints that the
-sign-off configuration of release 1.2 reads. The ``id`` register reads
-0x534C0100, as in releases 1.1 and 1.2.
+Releases 1.0 to 1.3 read 0x534C0100 in ``id``, and each is built and signed
+off from its own commit with ``make signoff``. The main line builds release
+2.0 alone.
