@@ -25,3 +25,4 @@ release_1_2_first,28fa7a8,signoff,,,,,,,,release_1_2.rst
 release_1_2,72d6890,signoff,0.631,0.00,0.086,0,0,5230648,86384,release_1_2.rst
 release_1_3,7a9fd7b,signoff,0.631,0.00,0.086,0,0,5230648,86384,release_1_3.rst
 signoff_respin,e4a121c (work tree),signoff,0.410,0.00,0.105,0,0,5230648,86212,release_2_0_respin.rst
+release_2_0,851c157,signoff,0.410,0.00,0.105,0,0,5230648,86212,release_2_0.rst
