@@ -94,8 +94,8 @@ Continuous integration
 
 ``bash .ci/run`` from a clean clone of 851c157, with an empty HOME, ran 21
 steps (``make ci-steps``): 21 passed, 0 failed, in 39.8 minutes beside this
-run. A second clean clone ran it alone after this run (see the README for
-its time).
+run. A second clean clone of the same commit ran it alone from 09:32:37 to
+10:05:24 UTC: 21 passed, 0 failed, in 32.8 minutes.
 
 Not run
 -------
