@@ -21,14 +21,23 @@ include doc.mk
 # continuous integration
 SIGNOFF_CONFIG := signoff/sector_logic.toml
 
-# the steps of .ci/run, in order: function, the flow at full size with its
-# gates and bad cases, the early sign-off, equivalence and the own bench runs
-CI_STEPS = ci-function ci-coverage synth place ci-early check-floorplan check-floorplan-bad final \
-  check-layout check-layout-bad equivalence equivalence-bad $(BENCH_CI_CHECKS)
+# The steps of .ci/run go in two lanes that run side by side and must share
+# no target: the flow at full size with its gates, bad cases, equivalence and
+# the bench runs on the routed netlist, and the function checks with the
+# bench runs on the RTL.
+CI_LAYOUT_STEPS ?= synth place ci-early check-floorplan check-floorplan-bad final \
+  check-layout check-layout-bad equivalence equivalence-bad $(filter bench-netlist%,$(BENCH_CI_CHECKS))
+CI_FUNCTION_STEPS ?= ci-function ci-coverage $(filter-out bench-netlist%,$(BENCH_CI_CHECKS))
+CI_STEPS = $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS)
 
-.PHONY: ci-steps ci-function ci-coverage ci-early
+.PHONY: ci-steps ci-lanes ci-function ci-coverage ci-early
 ci-steps:
 	@echo $(CI_STEPS)
+
+# one line a lane: name, cores (0 for the rest) and steps
+ci-lanes:
+	@echo layout $(THREADS) $(CI_LAYOUT_STEPS)
+	@echo function 0 $(CI_FUNCTION_STEPS)
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/function
