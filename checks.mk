@@ -3,8 +3,8 @@ CELL_MODELS := tests/reference/sky130.f
 CHECK_ENV := VIEWS=$(VIEWS)
 LAYOUT_DEF := $(firstword $(wildcard $(LAYOUT)/final.def) $(LAYOUT)/placed.def)
 
-.PHONY: checks check-xprop check-xprop-bad check-scan check-scan-bad check-skew check-skew-bad check-sram-slew check-sram-slew-bad \
-  check-idle check-idle-bad check-ring-reset-output check-ring-reset-output-bad
+.PHONY: checks check-xprop check-xprop-bad check-xprop-ring-bad check-scan check-scan-bad check-skew check-skew-bad \
+  check-sram-slew check-sram-slew-bad check-idle check-idle-bad check-ring-reset-output check-ring-reset-output-bad
 
 checks: check-xprop check-scan check-skew check-sram-slew check-idle
 
@@ -31,6 +31,21 @@ check-xprop-bad: $(CHECKS)/xprop_bad/sector_logic.v
 	! $(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$< XPROP_DIR=$(CHECKS)/xprop_bad
 	grep -q '^FIGURE xprop_unknown_cycles [1-9]' $(CHECKS)/xprop_bad/xprop.log
 	@echo "check-xprop failed on the netlist with an unreset output register, as it must"
+
+# the check must fail on the ring outputs of a routed netlist whose
+# ring_out_data[0] register is never reset, with the core outputs known
+$(CHECKS)/xprop_ring_bad/sector_logic.v: $(LAYOUT)/final.v tests/cases/xprop_reset_tie.tcl $(SRAM_VIEWS)
+	@mkdir -p $(@D)
+	$(CHECK_ENV) NETLIST=$< BAD_NETLIST=$@ PORT='ring_out_data[0]' $(OPENROAD) -exit tests/cases/xprop_reset_tie.tcl \
+	  > $(@D)/tie.log 2>&1 || { tail -20 $(@D)/tie.log; exit 1; }
+
+check-xprop-ring-bad: $(CHECKS)/xprop_ring_bad/sector_logic.v
+	grep '^xprop_reset_tie' $(<D)/tie.log
+	! $(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$< XPROP_DIR=$(CHECKS)/xprop_ring_bad
+	grep -q '^FIGURE xprop_ring_unknown_cycles [1-9]' $(CHECKS)/xprop_ring_bad/xprop.log
+	grep -q '^FIGURE xprop_core_unknown_cycles 0$$' $(CHECKS)/xprop_ring_bad/xprop.log
+	grep -q '^xprop: FAIL, ring_out_\* unknown in [1-9][0-9]* of [0-9]* cycles' $(CHECKS)/xprop_ring_bad/xprop.log
+	@echo "check-xprop failed on the ring outputs of the netlist with an unreset ring_out_data register, as it must"
 
 # scan chains, traced in the layout and shifted in the simulator
 SCAN_DEF ?= $(LAYOUT_DEF)

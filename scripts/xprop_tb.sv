@@ -26,8 +26,8 @@ module xprop_tb;
   logic [23:0]  cand_second;
   logic         ring_clk = 1'b0;
   logic         ring_rst_n = 1'b0;
-  logic         ring_in_frame = 1'b0;
-  logic [7:0]   ring_in_data = '0;
+  logic         ring_in_frame = 1'bx;
+  logic [7:0]   ring_in_data = 'x;
   logic         ring_out_frame;
   logic [7:0]   ring_out_data;
   logic         scan_en = 1'b0;
@@ -46,27 +46,43 @@ module xprop_tb;
   end
 
   // the ring reset asserts at a ring_clk edge and clears the ring outputs just
-  // after the second edge, so +ring_settle_edges=2 judges them from the first
-  // core cycle that ends after that edge
-  int  ring_settle_edges = 0;
-  int  ring_edges = 0;
+  // after the second edge (+ring_settle_edges=2). The clear takes two unit
+  // delays in the cell models, longer than the 1.85 ns from that edge to the
+  // next core cycle, so the ring outputs are judged from half a ring_clk
+  // period after the edge.
+  localparam realtime RING_SETTLE = RING_HALF;
+
+  int      ring_settle_edges = 0;
+  int      ring_edges = 0;
+  realtime ring_settled_at = 0ns;
 
   initial
     void'($value$plusargs("ring_settle_edges=%d", ring_settle_edges));
 
-  always @(posedge ring_clk)
+  always @(posedge ring_clk) begin
     ring_edges++;
+    if (ring_edges == ring_settle_edges)
+      ring_settled_at = $realtime;
+  end
 
   int  core_cycle = 0;
   int  checked = 0;
+  int  ring_checked = 0;
   int  unknown_cycles = 0;
+  int  core_unknown_cycles = 0;
+  int  ring_unknown_cycles = 0;
   int  cycles_after_release = 0;
   bit  released = 1'b0;
 
+  // the ring inputs stay unknown while the ring reset is held, so that a ring
+  // output register that the reset does not clear takes an unknown from them;
+  // held at zero they would load a known idle byte at the first edge
   initial begin
     #RESET_LENGTH;
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    ring_in_frame = 1'b0;
+    ring_in_data = '0;
     released = 1'b1;
   end
 
@@ -81,13 +97,22 @@ module xprop_tb;
   // the outputs are judged at the end of each cycle, from the first cycle that ends
   // after the synchronized core reset has acted at the second edge
   always @(posedge core_clk) begin
+    bit core_unknown;
+    bit ring_judged;
+    bit ring_unknown;
+
     core_cycle++;
     if (core_cycle > SETTLE_CYCLES) begin
       checked++;
       if (released)
         cycles_after_release++;
-      if ($isunknown({cand_strobe, cand_first, cand_second})
-          || (ring_edges >= ring_settle_edges && $isunknown({ring_out_frame, ring_out_data}))) begin
+      core_unknown = $isunknown({cand_strobe, cand_first, cand_second});
+      ring_judged = ring_edges >= ring_settle_edges && $realtime >= ring_settled_at + RING_SETTLE;
+      ring_unknown = ring_judged && $isunknown({ring_out_frame, ring_out_data});
+      ring_checked += ring_judged;
+      core_unknown_cycles += core_unknown;
+      ring_unknown_cycles += ring_unknown;
+      if (core_unknown || ring_unknown) begin
         unknown_cycles++;
         if (unknown_cycles <= MAX_REPORTS)
           $display("%0.2f ns, core cycle %0d: cand_strobe %b cand_first %h cand_second %h ring_out_frame %b ring_out_data %h",
@@ -97,6 +122,14 @@ module xprop_tb;
     if (cycles_after_release == CHECK_CYCLES) begin
       $display("FIGURE xprop_checked_cycles %0d", checked);
       $display("FIGURE xprop_unknown_cycles %0d", unknown_cycles);
+      $display("FIGURE xprop_core_unknown_cycles %0d", core_unknown_cycles);
+      $display("FIGURE xprop_ring_checked_cycles %0d", ring_checked);
+      $display("FIGURE xprop_ring_unknown_cycles %0d", ring_unknown_cycles);
+      if (core_unknown_cycles != 0)
+        $display("xprop: FAIL, cand_* unknown in %0d of %0d cycles", core_unknown_cycles, checked);
+      if (ring_unknown_cycles != 0)
+        $display("xprop: FAIL, ring_out_* unknown in %0d of %0d cycles judged after ring_clk edge %0d",
+                 ring_unknown_cycles, ring_checked, ring_settle_edges);
       if (unknown_cycles != 0)
         $error("xprop: FAIL, an output is unknown in %0d of %0d cycles", unknown_cycles, checked);
       else

@@ -10,8 +10,14 @@ read_verilog $::env(NETLIST)
 link_design sector_logic
 set block [ord::get_db_block]
 
-# the register behind cand_first[0], through any output buffer
-set net [[$block findBTerm {cand_first[0]}] getNet]
+# the register behind one output port, cand_first[0] unless PORT names
+# another, through any output buffers and inverters
+set port [expr {[info exists ::env(PORT)] ? $::env(PORT) : {cand_first[0]}}]
+set bterm [$block findBTerm $port]
+if {$bterm eq "NULL"} {
+  error "xprop_reset_tie: no port $port"
+}
+set net [$bterm getNet]
 while {1} {
   set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
   if {$driver eq ""} {
@@ -31,6 +37,6 @@ set high [odb::dbNet_create $block xprop_reset_high]
 set reset [$register findITerm RESET_B]
 $reset disconnect
 $reset connect $high
-puts "xprop_reset_tie: RESET_B of [$register getName] tied high"
+puts "xprop_reset_tie: RESET_B of [$register getName], behind $port, tied high"
 
 write_verilog $::env(BAD_NETLIST)
