@@ -22,7 +22,8 @@ check-layout: flow/check_layout.tcl flow/settings/floorplan.tcl $(TIMING_INPUTS)
 	  test $$status -eq 0 && tail -1 $(CHECK_LAYOUT_DIR)/check_layout.log | grep -q '^layout check: PASS$$'
 
 # the check must fail on a copy with one net's wires removed, one register's
-# VGND pin open, one sram off the grid and one revision bit rewired
+# VGND pin open, one sram off the grid, one revision bit rewired and another
+# revision bit driving a hit map register
 check-layout-bad: tests/cases/layout_bad.tcl
 	@mkdir -p $(CHECK_LAYOUT_BAD)
 	DB=$(CHECK_LAYOUT_DB) BAD_DB=$(CHECK_LAYOUT_BAD)/final.odb $(PNR) -exit tests/cases/layout_bad.tcl \
@@ -33,8 +34,11 @@ check-layout-bad: tests/cases/layout_bad.tcl
 	grep -q '^FAIL  [1-9][0-9]* of [0-9]* supply pins off VPWR and VGND: .*/VGND (open)' $(CHECK_LAYOUT_BAD)/check_layout.log
 	grep -q '^FAIL  [1-9][0-9]* srams off the placement grid' $(CHECK_LAYOUT_BAD)/check_layout.log
 	grep -q '^FAIL  revision tie cells give 0x01, the sources 0x00$$' $(CHECK_LAYOUT_BAD)/check_layout.log
-	tail -1 $(CHECK_LAYOUT_BAD)/check_layout.log | grep -q '^layout check: FAIL, .*sram off the placement grid, .*supply pins off their net, .*unrouted nets'
-	@echo "check-layout failed on the copy with an unrouted net, an open VGND pin, an sram off the grid and a revision bit rewired, as it must"
+	grep -q '^FAIL  1 revision tie endpoints other than the id bits of u_config.core_read_data: bit 1 to u_hit_capture\..*/D$$' \
+	  $(CHECK_LAYOUT_BAD)/check_layout.log
+	tail -1 $(CHECK_LAYOUT_BAD)/check_layout.log \
+	  | grep -q '^layout check: FAIL, .*sram off the placement grid, .*supply pins off their net, .*unrouted nets, .*revision tie cells drive more than the id read path'
+	@echo "check-layout failed on the copy with an unrouted net, an open VGND pin, an sram off the grid, a revision bit rewired and a revision tie driving a register, as it must"
 
 # the power sources of the sign-off configuration are generated from the feed
 # points of the floorplan, and check-layout compares the two

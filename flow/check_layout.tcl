@@ -332,6 +332,62 @@ if {$minor ne ""} {
     "revision tie cells differ from the sources"
 }
 
+# each revision tie reaches, through combinational cells alone, the D pin of its
+# own bit of the config read data register and no other register, macro or port
+set strays {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set tie [$block findInst "u_revision.g_bit\\\[$bit\\\].u_tie"]
+  if {$tie eq "NULL"} {
+    continue
+  }
+  set target "u_config.core_read_data\[$bit\]"
+  set reached 0
+  set visited [dict create]
+  set nets {}
+  foreach pin {HI LO} {
+    set net [[$tie findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      lappend strays "bit $bit to port [$bterm getName]"
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [dict exists $visited $inst]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        set name [string map {\\ {}} [$inst getName]]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "D" && [string first $target $name] == 0
+            && [string index $name [string length $target]] in {"" "$"}} {
+          set reached 1
+        } else {
+          lappend strays "bit $bit to [$inst getName]/$pin"
+        }
+        continue
+      }
+      dict set visited $inst 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  if {!$reached} {
+    lappend strays "bit $bit misses $target/D"
+  }
+}
+check [expr {[llength $strays] == 0}] \
+  "[llength $strays] revision tie endpoints other than the id bits of u_config.core_read_data[first $strays]" \
+  "revision tie cells drive more than the id read path"
+
 # a driver whose output is left open needs no parasitics
 tee -quiet -variable annotation_log {report_parasitic_annotation -report_unannotated}
 set bare {}

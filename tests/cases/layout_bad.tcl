@@ -39,4 +39,18 @@ foreach iterm [$low getITerms] {
 }
 puts "layout_bad: revision bit 0 moved from [$low getName] to [$high getName]"
 
+# the D pin of the last hit map register moved onto the used pin of revision
+# bit 1, so that the tie drives a cell beside the read multiplexer
+set tie [$block findInst {u_revision.g_bit\[1\].u_tie}]
+set used [lindex [lmap pin {HI LO} {
+  set net [[$tie findITerm $pin] getNet]
+  expr {$net ne "NULL" && [llength [$net getITerms]] > 1 ? $net : [continue]}}] 0]
+set captures [lsort [lmap inst [$block getInsts] {
+  expr {[string match u_hit_capture.* [$inst getName]] && [$inst findITerm D] ne "NULL" ? [$inst getName] : [continue]}}]]
+set capture [$block findInst [lindex $captures end]]
+set data [$capture findITerm D]
+$data disconnect
+$data connect $used
+puts "layout_bad: [$capture getName]/D moved to [$used getName], the used net of revision bit 1"
+
 write_db $::env(BAD_DB)
