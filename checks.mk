@@ -260,3 +260,30 @@ clock-baseline-bad: $(CHECKS)/clock_baseline_bad/report.json
 	! $(MAKE) --no-print-directory clock-baseline CLOCK_REPORT=$< CLOCK_DIR=$(CHECKS)/clock_baseline_bad
 	grep -q '^FAIL  no figure clock_power_mw in ' $(CHECKS)/clock_baseline_bad/clock_baseline.txt
 	@echo "clock-baseline failed on a report without the clock network power, as it must"
+
+# the sign-off figure clock_skew_ns traced to the pins that set it, from the
+# sink rows of a sign-off run's own timing sessions
+SKEW_TRACE_RUN ?= $(BUILD)/signoff/sector_logic
+SKEW_TRACE_DIR ?= $(CHECKS)/clock_skew_trace
+
+.PHONY: clock-skew-trace clock-skew-trace-bad
+clock-skew-trace: scripts/clock_skew_trace.py
+	@mkdir -p $(SKEW_TRACE_DIR)
+	@echo "sign-off run $(SKEW_TRACE_RUN)"
+	@$(PYTHON_EXE) scripts/clock_skew_trace.py $(SKEW_TRACE_RUN) > $(SKEW_TRACE_DIR)/trace.log 2>&1; \
+	  status=$$?; cat $(SKEW_TRACE_DIR)/trace.log; \
+	  test $$status -eq 0 && tail -1 $(SKEW_TRACE_DIR)/trace.log | grep -q '^clock skew trace: PASS, '
+
+# the trace must fail on a figure 2 ps off, and on a run whose test modes lost
+# the sink rows of the ring node's registers
+clock-skew-trace-bad: tests/cases/clock_skew_trace_bad.py
+	@test -f $(SKEW_TRACE_RUN)/report.json || { echo "no sign-off report $(SKEW_TRACE_RUN)/report.json"; exit 1; }
+	@mkdir -p $(CHECKS)/clock_skew_trace_bad
+	$(PYTHON_EXE) tests/cases/clock_skew_trace_bad.py $(SKEW_TRACE_RUN) $(CHECKS)/clock_skew_trace_bad/runs
+	! $(MAKE) --no-print-directory clock-skew-trace SKEW_TRACE_RUN=$(CHECKS)/clock_skew_trace_bad/runs/figure \
+	  SKEW_TRACE_DIR=$(CHECKS)/clock_skew_trace_bad/figure
+	grep -q '^FAIL  clock_skew_ns .* 2\.000 ps apart against 1 ps$$' $(CHECKS)/clock_skew_trace_bad/figure/trace.log
+	! $(MAKE) --no-print-directory clock-skew-trace SKEW_TRACE_RUN=$(CHECKS)/clock_skew_trace_bad/runs/rows \
+	  SKEW_TRACE_DIR=$(CHECKS)/clock_skew_trace_bad/rows
+	grep -q '^FAIL  clock_skew_ns .* ps apart against 1 ps$$' $(CHECKS)/clock_skew_trace_bad/rows/trace.log
+	@echo "clock-skew-trace failed on the changed figure and on the dropped sink rows, as it must"
