@@ -235,3 +235,98 @@ proc balance_leaves {prefix {change 1}} {
     $delay $added $removed]
   return [expr {$added + $removed}]
 }
+
+# the clock gate above a clock net, past the tree's cells
+proc gate_above {net} {
+  global clock_gate_master
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[[$driver getMaster] getName] eq $clock_gate_master} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+proc end_cell_for {loads} {
+  global chain_end_cells
+  set capacitance 0.0
+  foreach load $loads {
+    set port [lindex [get_lib_pins */[[[$load getInst] getMaster] getName]/[[$load getMTerm] getName]] 0]
+    set capacitance [expr {$capacitance + [get_property $port capacitance]}]
+  }
+  foreach {most master} $chain_end_cells {
+    if {$capacitance <= $most} {
+      return $master
+    }
+  }
+  return $master
+}
+
+# the spread on the extracted wires lies mostly between the gates, not inside
+# their trees, so a gate whose leaves are all early gets a chain at its output
+# first, short of the target by up to one cell, and the leaves take the rest;
+# there it switches only while the gate is open, and once for the whole tree
+proc balance_gates {prefix} {
+  global delay_cell delay_estimate root_gate
+  set ::movable_around {}
+  set means [leaf_arrivals]
+  if {![info exists ::balance_target]} {
+    set ::balance_target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  set latest {}
+  dict for {leaf mean} $means {
+    set gate [gate_above [$leaf getNet]]
+    if {$gate eq "" || [$gate getName] eq $root_gate} {
+      continue
+    }
+    if {![dict exists $latest $gate] || $mean > [dict get $latest $gate]} {
+      dict set latest $gate $mean
+    }
+  }
+  set added 0
+  set gates 0
+  set index 0
+  dict for {gate late} $latest {
+    set count [expr {int(floor(($::balance_target - $late) / $delay_estimate))}]
+    if {$count <= 0} {
+      continue
+    }
+    set output [lindex [lmap iterm [$gate getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set gate_net [$output getNet]
+    set loads [lmap iterm [$gate_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set box [$gate getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+    lappend ::movable_around $location
+    set net $gate_net
+    for {set cell 1} {$cell < $count} {incr cell} {
+      set net [delay_buffer ${prefix}_$index $delay_cell $net $location]
+      incr index
+      incr added
+    }
+    set net [delay_buffer ${prefix}_$index [end_cell_for $loads] $net $location]
+    incr index
+    incr added
+    foreach load $loads {
+      set inst [$load getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $load disconnect
+      $load connect $net
+      $inst setDoNotTouch $held
+    }
+    incr gates
+  }
+  set values [dict values $means]
+  puts [format "clock balance %s: %d gates, leaf means %.3f to %.3f ns against %.3f, %d cells added below %d gates" \
+    $prefix [dict size $latest] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $::balance_target \
+    $added $gates]
+  return $added
+}

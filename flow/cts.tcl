@@ -20,7 +20,7 @@ detailed_placement
 
 # one tree for core_clk, which also reaches the ring domain through the clock
 # mux, so that the ring registers shift in step with the core in test mode
-clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -buf_list $clock_cells
 report_cts
 
 # a gate with a few registers may be left to drive them itself

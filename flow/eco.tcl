@@ -105,7 +105,9 @@ read_extracted eco_before
 source flow/report_scenes.tcl
 
 # the tree is balanced on the extracted wires first, as the delay cells move
-# the slack of the paths between the branches
+# the slack of the paths between the branches: the gates, then the leaves
+repair_round "balance_gates clock_gate_delay"
+read_extracted eco_balance
 for {set round 1} {$round <= $balance_rounds && [off_leaves] > 0} {incr round} {
   repair_round "balance_leaves clock_balance_$round"
   read_extracted eco_balance

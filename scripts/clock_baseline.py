@@ -27,7 +27,11 @@ names = ["power_mw", "clock_power_mw", "macro_power_mw", "pad_power_mw",
 values = {name: figure(figures, name) for name in names}
 
 # clock cells by the names that the tree builder and the balance step give them
-counts = {"tree": {}, "balance": {}}
+kinds = [("tree", "clkbuf_", "tree builder's buffers and inverters"),
+         ("chain", "clock_gate_chain_", "builder's chains moved below their gates"),
+         ("gate", "clock_gate_delay_", "balance cells below gates"),
+         ("balance", "clock_balance_", "balance cells at leaves")]
+counts = {kind: {} for kind, _, _ in kinds}
 in_components = False
 with open(args.def_file) as layout:
     for line in layout:
@@ -40,10 +44,10 @@ with open(args.def_file) as layout:
             if not match:
                 continue
             name, master = match.groups()
-            kind = "tree" if name.startswith("clkbuf_") else "balance" if name.startswith("clock_balance_") else None
+            kind = next((kind for kind, prefix, _ in kinds if name.startswith(prefix)), None)
             if kind:
                 counts[kind][master] = counts[kind].get(master, 0) + 1
-for kind in counts:
+for kind in ["tree", "balance"]:
     if not counts[kind]:
         failures.append(f"no {kind} cells in {args.def_file}")
 
@@ -59,7 +63,7 @@ print(f"clock network power {values['clock_power_mw']:.2f} mW of {cell_power:.2f
       f"({100 * values['clock_power_mw'] / cell_power:.1f}%), {values['power_mw']:.2f} mW in all")
 print(f"insertion at ss: core_clk {values['clock_arrival_core_clk_func_ss_100C_1v60_ns']:.3f} ns, "
       f"ring_clk {values['clock_arrival_ring_clk_func_ss_100C_1v60_ns']:.3f} ns")
-for kind, label in [("tree", "tree builder's buffers and inverters"), ("balance", "balance cells")]:
+for kind, _, label in kinds:
     total = sum(counts[kind].values())
     detail = ", ".join(f"{count} {master.replace('sky130_fd_sc_hd__', '')}"
                        for master, count in sorted(counts[kind].items(), key=lambda item: -item[1]))

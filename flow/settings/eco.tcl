@@ -19,11 +19,5 @@ set balance_rounds 4
 set balance_spread 0.3
 set balance_tolerance 0.02
 set delay_cell sky130_fd_sc_hd__clkbuf_1
-set chain_end_cells {
-  0.006 sky130_fd_sc_hd__clkbuf_1
-  0.015 sky130_fd_sc_hd__clkbuf_2
-  0.030 sky130_fd_sc_hd__clkbuf_4
-  1.000 sky130_fd_sc_hd__clkbuf_8
-}
 set delay_estimate 0.3
 set balance_room 15.0
