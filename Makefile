@@ -58,10 +58,10 @@ signoff: final
 	exit $$status
 
 OWN_CHECKS := check-floorplan check-layout equivalence rtl-equivalence checks check-ring-reset-output reference check-handoff \
-  clock-baseline clock-skew-trace $(BENCH_OWN_CHECKS)
+  clock-baseline clock-breakdown clock-skew-trace $(BENCH_OWN_CHECKS)
 OWN_CHECK_BAD := check-floorplan-bad check-layout-bad equivalence-bad rtl-equivalence-bad check-xprop-bad check-xprop-ring-bad \
   check-scan-bad check-skew-bad check-sram-slew-bad check-idle-bad check-ring-reset-output-bad reference_bad check-handoff-bad \
-  check-handoff-constraints-bad clock-baseline-bad clock-skew-trace-bad $(BENCH_OWN_CHECK_BAD)
+  check-handoff-constraints-bad clock-baseline-bad clock-breakdown-bad clock-skew-trace-bad $(BENCH_OWN_CHECK_BAD)
 
 .PHONY: own-checks
 own-checks:

@@ -287,3 +287,31 @@ clock-skew-trace-bad: tests/cases/clock_skew_trace_bad.py
 	  SKEW_TRACE_DIR=$(CHECKS)/clock_skew_trace_bad/rows
 	grep -q '^FAIL  clock_skew_ns .* ps apart against 1 ps$$' $(CHECKS)/clock_skew_trace_bad/rows/trace.log
 	@echo "clock-skew-trace failed on the changed figure and on the dropped sink rows, as it must"
+
+# clock network power of a sign-off run by section of the tree and by kind
+BREAKDOWN_RUN ?= $(BUILD)/signoff/sector_logic
+BREAKDOWN_DIR ?= $(CHECKS)/clock_breakdown
+TT_LIBS := $(CELL_KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+
+.PHONY: clock-breakdown clock-breakdown-bad
+clock-breakdown: scripts/clock_power_breakdown.py
+	@mkdir -p $(BREAKDOWN_DIR)
+	@echo "sign-off run $(BREAKDOWN_RUN), layout $(LAYOUT)/final.def"
+	@$(PYTHON_EXE) scripts/clock_power_breakdown.py --signoff $(BREAKDOWN_RUN) --def $(LAYOUT)/final.def \
+	  $(addprefix --lib ,$(TT_LIBS)) --gates $(BREAKDOWN_DIR)/gates.tsv > $(BREAKDOWN_DIR)/breakdown.txt 2>&1; \
+	  status=$$?; cat $(BREAKDOWN_DIR)/breakdown.txt; \
+	  test $$status -eq 0 && tail -1 $(BREAKDOWN_DIR)/breakdown.txt | grep -q '^clock power breakdown: PASS$$'
+
+# the breakdown must fail on a run whose power report lost one leaf buffer
+clock-breakdown-bad: scripts/clock_power_breakdown.py
+	@test -f $(BREAKDOWN_RUN)/report.json || { echo "no sign-off report $(BREAKDOWN_RUN)/report.json"; exit 1; }
+	@rm -rf $(CHECKS)/clock_breakdown_bad && mkdir -p $(CHECKS)/clock_breakdown_bad/run/power
+	for part in report.json activity parasitics; do ln -s $(abspath $(BREAKDOWN_RUN))/$$part $(CHECKS)/clock_breakdown_bad/run/$$part; done
+	ln -s $(abspath $(BREAKDOWN_RUN))/power/clocks.log $(CHECKS)/clock_breakdown_bad/run/power/clocks.log
+	awk '!dropped && /^clkbuf_leaf/ { dropped = 1; next } { print }' $(BREAKDOWN_RUN)/power/instances.tsv \
+	  > $(CHECKS)/clock_breakdown_bad/run/power/instances.tsv
+	! $(MAKE) --no-print-directory clock-breakdown BREAKDOWN_RUN=$(CHECKS)/clock_breakdown_bad/run \
+	  BREAKDOWN_DIR=$(CHECKS)/clock_breakdown_bad
+	grep -q '^FAIL  1 clock group instances have no power line' $(CHECKS)/clock_breakdown_bad/breakdown.txt
+	@echo "clock-breakdown failed on the power report without one leaf buffer, as it must"
