@@ -80,6 +80,13 @@ reason = "scan chains are stitched in the layout, and scan_en is low in function
 
 # power
 
+# clock network power at tt on the sustained workload, 25% below the 19.32 mW
+# of release 2.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 14.5
+
 [power]
 workload = "test=workload,seed=1"
 from_ns = "load_start_ns"
