@@ -28,18 +28,39 @@ values = {name: figure(figures, name) for name in names}
 
 # clock cells by the names that the tree builder and the balance step give them
 kinds = [("tree", "clkbuf_", "tree builder's buffers and inverters"),
-         ("chain", "clock_gate_chain_", "builder's chains moved below their gates"),
          ("gate", "clock_gate_delay_", "balance cells below gates"),
          ("balance", "clock_balance_", "balance cells at leaves")]
 counts = {kind: {} for kind, _, _ in kinds}
-in_components = False
+# routed length of the clock nets, from the points of each wire segment
+section = None
+clock_wire = 0
+net_lines = []
+units = 1000
 with open(args.def_file) as layout:
     for line in layout:
-        if line.startswith("COMPONENTS"):
-            in_components = True
-        elif line.startswith("END COMPONENTS"):
-            break
-        elif in_components:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        elif line.startswith(("COMPONENTS", "NETS")):
+            section = line.split()[0]
+        elif line.startswith("END "):
+            section = None
+        elif section == "NETS":
+            net_lines.append(line)
+            if line.rstrip().endswith(";"):
+                text = " ".join(net_lines)
+                net_lines = []
+                if "+ USE CLOCK" not in text:
+                    continue
+                for segment in re.split(r"\bNEW\b|\+ ROUTED", text)[1:]:
+                    points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", segment)
+                    x = y = None
+                    for point_x, point_y in points:
+                        next_x = x if point_x == "*" else int(point_x)
+                        next_y = y if point_y == "*" else int(point_y)
+                        if x is not None:
+                            clock_wire += abs(next_x - x) + abs(next_y - y)
+                        x, y = next_x, next_y
+        elif section == "COMPONENTS":
             match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
             if not match:
                 continue
@@ -50,6 +71,8 @@ with open(args.def_file) as layout:
 for kind in ["tree", "balance"]:
     if not counts[kind]:
         failures.append(f"no {kind} cells in {args.def_file}")
+if clock_wire == 0:
+    failures.append(f"no routed clock wire in {args.def_file}")
 
 if failures:
     for failure in failures:
@@ -68,4 +91,5 @@ for kind, _, label in kinds:
     detail = ", ".join(f"{count} {master.replace('sky130_fd_sc_hd__', '')}"
                        for master, count in sorted(counts[kind].items(), key=lambda item: -item[1]))
     print(f"{label}: {total} ({detail})")
+print(f"routed clock wire: {clock_wire / units / 1000:.1f} mm")
 print("clock baseline: PASS")
