@@ -2,11 +2,14 @@ Design review
 =============
 
 Each row below is a case in which the plan of the sector logic failed, or
-was found to hold, when worked through step by step, and its fix is part of
-the Sector logic specification or the Sector logic interface of release 2.0.
-The last column names what covers the case on the release 2.0 sources and
-layout (a run of the sign-off testbench by its plusargs, an own make target
-or a sign-off check), or says that no test does and why.
+was found to hold, when worked through step by step. Up to R20-4 the fixes
+are part of the Sector logic specification or the Sector logic interface of
+release 2.0, and the last column names what covers the case on the release
+2.0 sources and layout (a run of the sign-off testbench by its plusargs, an
+own make target or a sign-off check), or says that no test does and why. The
+rows of the review of release 2.1 give fixes that are part of the documents
+of release 2.1 where a document changed, and their last column names a test
+or run of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -760,3 +763,134 @@ re-spin brought up the rows below.
      - make check-xprop on the routed netlist. Its bad case check-xprop-bad
        leaves a candidate register without reset, so no bad case plants a
        ring output that stays unknown after the second edge.
+
+Review of release 2.1
+---------------------
+
+Release 2.1 rebuilds the clock network of the sector logic for power and
+keeps the RTL of release 2.0. Rows CP-1 to CP-5 come from the review of the
+clock power plan, and rows F20-1 to F20-4 from the review of release 2.0.
+The layout figures are those of trial c2, whose final layout the release
+build gives byte for byte (Clock power of release 2.1, Result).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 32 23
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - CP-1
+     - high
+     - The plan set the minor revision to 0x01. The locked model returns
+       0x534C0200 for ``id``, so every read of ``id`` in the sign-off bench,
+       the gate-level simulation, the mutant runs and the IHP reference
+       would have failed.
+     - Release 2.1 keeps ``id`` at 0x534C0200, and its RTL is that of
+       release 2.0 (Sector logic specification, Identifier).
+     - The sign-off bench and gatesim checks, and the IHP reference run
+       (make reference).
+   * - CP-2
+     - high
+     - Gates fed at equal wire length still differ by their own trees: one
+       stage below ``u_config.u_control_gate`` with 8 registers, three or
+       four below a coincidence bank of 216 and 13 below
+       ``u_window_lookup.u_best_gate``. They would arrive 0.5 to 1.4 ns
+       apart at ss against the 0.6 ns limit, and delay added above a gate
+       switches in every cycle.
+     - The builder still balances the gates in the tree. After routing each
+       early gate gets a chain at its output, and the leaves take the rest
+       (Sector logic specification, Clock tree and gating). Delay built below
+       the gates before routing (trial A) and the builder's chains moved
+       below their gates (trial D) were tried and lost (Clock power of
+       release 2.1, Levers and trials).
+     - make check-skew at ss, tt and ff on the release 2.1 layout (0.325,
+       0.236 and 0.213 ns in trial c2).
+   * - CP-3
+     - high
+     - The balance chains are added only after routing, so a figure taken at
+       the tree stage leaves out the balance cells that a change calls for.
+       The trials of release 1.0 ranked the root gate at the centre of its
+       sinks better at the tree stage and worse once routed.
+     - Every lever is judged on a routed trial with the balance and the
+       extraction after routing, by the sign-off ``clock_power_mw``, the
+       skew at every corner and the count of balance cells (Clock power of
+       release 2.1, Levers and trials).
+     - The record Clock power of release 2.1. Trial G repeated the release
+       1.0 result, with the root gate at the median of its gates worse once
+       routed (16.84 mW).
+   * - CP-4
+     - medium
+     - The distribution above the bank gates never stops at the sustained
+       load (295 nets, 33 mm of wire and 128 delay cells in release 2.0,
+       about 4.3 mW in the plan's estimate), and copies of a gate add to it.
+       New gates for lightly loaded groups found only two counters.
+     - A gate is split only where a routed trial shows a net gain, and new
+       gates were dropped as a lever. No gate was split, because no split
+       was tried. make clock-breakdown gives the distribution 5.14 mW in
+       release 2.0 and 4.51 mW in release 2.1, and the trial with the root
+       gate at the median of its gates showed that a shorter distribution
+       wire came with more delay cells in it.
+     - Not tested. The record Clock power of release 2.1 holds no split
+       trial.
+   * - CP-5
+     - medium
+     - Reaching the power target lowers ``power_mw`` by about 4.6%, past
+       the 2% that the sign-off record check allows, so the release run
+       would fail that check.
+     - A sign-off run of the 2.1 layout with ``--record`` (signoff_2_1) is
+       committed before the release run.
+     - The record check of the release run.
+   * - F20-1
+     - medium
+     - The sign-off figure ``clock_skew_ns`` rose to 0.598 ns in release 2.0
+       from 0.363 ns in release 1.3, no document gave its span, and make
+       check-skew gave 0.354 ns at ss beside it. It was not traced.
+     - make clock-skew-trace recomputes the figure from a sign-off run and
+       names the two pins, the mode, the corner and the clock that set it.
+       In release 2.0 it is core_clk at ss in shift and capture, from
+       ``u_ring_node.outcome[2]`` (6.250 ns), a ring register on core_clk
+       through the clock mux, to ``u_confirm.dphi_11[10]`` (6.848 ns), and
+       0.479 ns without the ring registers. The specification defines it
+       beside the core skew and applies no limit to it (Sector logic
+       specification, Clock tree and gating).
+     - make clock-skew-trace on run signoff_2_1, and clock-skew-trace-bad,
+       which must fail on the figure moved by 2 ps and on the ring rows
+       dropped.
+   * - F20-2
+     - low
+     - The four-state check held the ring inputs at 0 during the ring reset,
+       so a ring output register without reset loaded a known idle byte at
+       the first edge and passed. Its one bad case planted an unreset
+       ``cand_first`` register, so the judging of the ring outputs had
+       never been seen to fail.
+     - The ring inputs are unknown while the ring reset is held, the core
+       and ring outputs are counted apart, and the ring outputs are judged
+       from half a ring_clk period after the second edge, since the
+       unit-delay clear lands 2 ns after it (Sector logic specification,
+       Test). A lost reset on ``ring_out_frame`` is still not seen, because
+       its D input is 0 while ``byte_count`` is held, and the core inputs
+       are still held at 0 during reset.
+     - make check-xprop on the routed netlist, and check-xprop-ring-bad, an
+       unreset ``ring_out_data[0]`` register in the routed netlist, which
+       fails on the ring outputs alone. The old bench passed it.
+   * - F20-3
+     - low
+     - No item of the layout check required a revision tie cell to drive
+       the read multiplexer alone (R20-1).
+     - The revision item traces the pins of each revision tie cell through
+       combinational cells and requires that the one endpoint be the D pin
+       of its own ``id`` bit of ``u_config.core_read_data``.
+     - make check-layout, and check-layout-bad, whose copy also hangs the D
+       pin of a hit map register on revision bit 1, which the check must
+       name.
+   * - F20-4
+     - low
+     - CI took 32.8 minutes alone on a clean clone of release 2.0, against
+       an aim of 30 minutes, with every step in one sequence.
+     - The steps run in two lanes side by side (make ci-lanes), the layout
+       lane on 8 cores and the function lane on the rest, each with its own
+       log. Every step still runs once, and a failed or unrun step fails CI.
+     - A timed CI run of release 2.1, whose time the README gives.

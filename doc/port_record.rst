@@ -66,14 +66,19 @@ Cells and memories
        placed and takes the cell of the bit's value.
    * - Clock buffers
      - none
-     - chosen by the clock tree builder of the layout, then chains of
-       sky130_fd_sc_hd__clkbuf_1 at the inputs of early leaves, each ending
-       in clkbuf_1 to clkbuf_8 by the load of the leaf
+     - the library's clock buffers and inverters, sky130_fd_sc_hd__clkbuf_1
+       to clkbuf_16 and sky130_fd_sc_hd__clkinv_1 to clkinv_16, chosen by
+       the clock tree builder of the layout, then chains of clkbuf_1 below
+       early clock gates and at the inputs of early leaves, each ending in
+       clkbuf_1 to clkbuf_8 by its load
      - Synthesis maps no clock buffers. The SG13G2 reference is a
-       synthesized netlist without a clock tree. The sky130 tree builder's
-       estimate misread the routed skew at ss by more than the limit, so the
-       leaves are balanced again on the extracted wires (Sector logic
-       specification, Clock tree and gating).
+       synthesized netlist without a clock tree, and its clock gates and
+       mux are unchanged. Release 2.1 adds no clock cell on either kit. The
+       sky130 tree keeps to the clock cells of the library, all of which
+       stood in the release 2.0 tree beside plain buffers and inverters. The
+       tree builder's estimate misreads the routed skew, so the gates and
+       then the leaves are balanced again on the extracted wires (Sector
+       logic specification, Clock tree and gating).
    * - Other registers
      - sg13g2_dfrbpq_1
      - sky130_fd_sc_hd__dfxtp_1 and sky130_fd_sc_hd__dfrtp_1

@@ -740,43 +740,188 @@ as a bank gate, and the memory clock pins are balanced with the registers.
 The free and gated branches are balanced against each other, because the
 edge-1 registers on the free branch launch into the gated banks.
 
-The tree is built in two steps. The layout's tree builder makes the tree on
-core_clk with a skew limit of 0.3 ns on its own estimate and a slew limit of
-150 ps at every register clock pin, which is the sign-off limit at tt held at
-ss as well. One register at the end of a 340 um leaf wire read 153 ps at tt
-before that limit was set. The clock gates are placed before the tree is
-built: each bank gate at the centre of its registers, each memory gate on
-the channel edge of its memory, and the root gate where the column channel
-crosses the middle row channel. The ring clock reaches the ring domain
-through the clock mux with no tree of its own.
+The sign-off report gives another figure, ``clock_skew_ns``, which is not
+the core skew and has no limit. It is the widest spread of the arrivals at
+the register clock pins that one clock reaches, taken for each clock on its
+own over every mode and corner, with each arrival midway between its early
+and late latency on the sign-off command's own extraction. Memory clock pins
+and clock gates are left out. In shift and capture the pins of core_clk
+include the 108 registers of the ring domain, which take core_clk through
+the clock mux. Release 1.3 read 0.363 ns. Release 2.0 read 0.598 ns, set by
+core_clk at ss in shift and capture between ``u_ring_node.outcome[2]``
+(earliest, 6.250 ns) and ``u_confirm.dphi_11[10]`` (latest, 6.848 ns), and
+0.479 ns without the ring registers. In release 2.1 it is given in the
+release table of the README. ``make clock-skew-trace`` recomputes the figure
+from any sign-off run and names the two pins, the mode, the corner and the
+clock that set it. The core skew differs because it is taken in func mode
+on the flow's extraction, with the memory clock pins included.
+
+The layout's tree builder makes the tree on core_clk from the clock cells of
+the library alone, sky130_fd_sc_hd__clkbuf_1, 2, 4, 8 and 16 and
+sky130_fd_sc_hd__clkinv_1, 2, 4, 8 and 16. Release 2.0 let it take any
+buffer or inverter (buf_12, inv_16 and the like). Its skew limit is 0.3 ns
+on its own estimate, which leaves half of the core skew to routing and the
+other corners, and its sink slew limit is 0.19 ns at ss, where release 2.0
+held 0.15 ns. The slew limit is derived from the sign-off limit at tt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Slew
+   * - Sign-off limit at every register clock pin, tt
+     - 150 ps
+   * - Held to 90% for margin
+     - 135 ps
+   * - Builder's sink slew limit, ss
+     - 0.19 ns
+   * - Builder's aim, 4/5 of its limit
+     - 152 ps
+   * - Routed pin at tt, 0.87 of the builder's estimate at ss
+     - 132 ps
+
+The ratio 0.87 comes from release 2.0, whose worst routed register clock pin
+read 110 ps at tt where the builder estimated 127 ps at ss. The worst
+register clock pin of the 2.1 tree reads 110.5 ps at tt in the sign-off
+clocks check of trial b, which holds that tree before the balance (Clock
+power of release 2.1, Levers and trials). The memory clock pins
+are not register pins and read up to 160 ps at tt in trial b. The project
+sets no limit on them, and only the default 0.5 ns of the memory view
+applies.
+
+The tree as built has 1,144 cells (347 clkinv_16, 238 clkbuf_16, 218
+clkinv_8, 84 clkbuf_8, 70 clkinv_4, 67 clkbuf_1, 65 clkbuf_4, 37 clkbuf_2,
+9 clkinv_2 and 9 clkinv_1). A leaf is the buffer or clock
+gate that drives register or memory clock pins, and the 603 leaves drive
+about 17 pins each. Release 2.0 had 2,032 cells and 1,031 leaves of about
+ten pins. At ss on the extracted wires a stage of the builder takes a median
+of 0.228 ns (0.071 to 0.570 ns), and each cell sits a median of 55 um from
+the cell that drives it, 90% of them within 371 um. These figures come from
+the clock stage report (``scripts/clock_stages.tcl``) on the release 2.1
+layout.
+
+The clock gates are placed before the tree is built, as in release 2.0: each
+bank gate at the centre of its registers, each memory gate on the channel
+edge of its memory, and the root gate where the column channel crosses the
+middle row channel. The ring clock reaches the ring domain through the clock
+mux with no tree of its own.
 
 The builder balances on its own wire estimate, which does not foretell the
 routed tree. On the layout of run signoff_final it estimated 0.16 ns of skew,
-and the extracted layout spread over 0.74 ns at ss. The mean arrivals at the
-leaves of a tree, estimated after global routing and after placement,
-correlated with the extracted ones by only 0.72 and 0.48 (Clock tree trials
-for the core skew, The builder's estimate and the extraction).
-The tree is therefore balanced again after routing, on the extracted wires at
-ss. A leaf is the buffer or clock gate that drives register or memory clock
-pins. The first round takes the latest mean arrival over the pins of a leaf
-as its target. In each round, a leaf whose pins arrive on average more than
-0.3 ns before the target gets a chain of sky130_fd_sc_hd__clkbuf_1 cells at
-its input, the last one sized up to clkbuf_8 by the leaf's input load,
-enough to bring it inside that spread, and a leaf that its chain
-has made later than the target loses cells. The last chain cell drives only
-the leaf's input, so the slew at the register pins is that of the leaf as
-built. The chains take the gaps of three sites or more that the decap cells
-leave, which the narrow clkbuf_1 fits, and cells within 15 um may move aside
-for them. Each round is routed incrementally and extracted again, for up to
-four rounds, and the timing repair on the routed database follows. The 0.3
-ns spread of the leaf means, with the spread inside a leaf, is a step toward
-the limit and not its test: the skew is judged over the pins at every corner
-by make check-skew on the extraction of the final layout, and a miss stays
-listed in signoff/pending. The chain cells scale across the corners much as
-the tree does (clkbuf_1 is 2.7 times slower at ss than at ff, and the
-insertion delay of the release 1.0 tree 2.8 times), but the wire in the
+and the extracted layout spread over 0.74 ns at ss (Clock tree trials for the
+core skew, The builder's estimate and the extraction). The tree is therefore
+balanced again after routing, on the extracted wires at ss, in two steps,
+the gates first and then the leaves. A leaf mean is the mean arrival over
+the pins of a leaf, and both steps aim at one target, the latest leaf mean on
+the extraction before the balance.
+
+In the first step the latest leaf mean in the tree of each clock gate, the
+root gate excepted, is compared with the target. A gate whose latest leaf is
+early by at least one cell delay (0.3 ns, an estimate) gets a chain of
+sky130_fd_sc_hd__clkbuf_1 cells at its output, one cell for each whole cell
+delay, so that it stays short of the target by less than one cell and no
+gate becomes the latest. The last cell of the chain is clkbuf_1 to clkbuf_8,
+sized by the input capacitance of the gate's loads. On the release 2.1
+layout this step added 138 cells below 97 of the 122 gates, at a median of
+0.259 ns a cell at ss.
+
+The spread lies between the gates rather than inside their trees, which is
+why the gates come first. Gates fed at equal wire length still differ by
+their own trees, from one stage below ``u_config.u_control_gate`` with 8
+registers to three or four below a coincidence bank of 216 and 13 below
+``u_window_lookup.u_best_gate``. On the routed layout of trial b, before the
+balance, the leaf means spread over 0.93 ns, while inside the tree of one
+gate the spread of the leaf means had a median of 8 ps. A chain at the
+output of a gate delays its whole tree with one chain and switches only
+while the gate is open. Delay above the gate would switch in every cycle,
+and the builder still places such delay on its estimate before routing.
+
+In the second step the leaves take the rest, as in release 2.0. In each
+round, a leaf whose pins arrive on average more than 0.3 ns before the
+target gets a chain of clkbuf_1 cells at its input, the last one sized up to
+clkbuf_8 by the leaf's input load, enough to bring it inside that spread,
+and a leaf that its chain has made later than the target loses cells. The
+last chain cell drives only the leaf's input, so the slew at the register
+pins is that of the leaf as built. The rounds run up to four times. On the
+release 2.1 layout the leaves took 231 cells in three rounds, so the balance
+holds 369 cells in all, against 1,051 at the leaves in release 2.0.
+
+Both steps place their chains in the gaps of three sites or more that the
+decap cells leave, which the narrow clkbuf_1 fits, and cells within 15 um may
+move aside for them. Each step and each round is routed incrementally and
+extracted again, and the timing repair on the routed database follows. The
+0.3 ns spread of the leaf means, with the spread inside a leaf, is a step
+toward the limit and not its test. The skew is judged over the pins at every
+corner by make check-skew on the extraction of the final layout, and a miss
+stays listed in signoff/pending. The chain cells scale across the corners
+much as the tree does (clkbuf_1 is 2.7 times slower at ss than at ff, and
+the insertion delay of the release 1.0 tree 2.8 times), but the wire in the
 difference between two leaves does not, so tt and ff are judged on their own
 extraction as well.
+
+Delay built below the gates before routing, the builder's chains moved below
+single gates, a double-spacing rule on the clock nets above the leaves and
+the root gate at the median of its gates were tried on routed trials from
+the release 2.0 placement. Two could not be routed to the end and two took
+more power than the tree as built (Clock power of release 2.1, Levers and
+trials).
+
+The mean clock arrival at the registers and memory clock pins and the core
+skew over them, from make check-skew on the release 2.1 layout, are below.
+The skew is within the 0.6 ns limit at every corner, and the paths pass up
+to 21 buffer levels.
+
+============ ============ =========
+Corner       Mean arrival Skew
+============ ============ =========
+ss_100C_1v60 6.169 ns     0.325 ns
+tt_025C_1v80 3.351 ns     0.236 ns
+ff_n40C_1v95 2.208 ns     0.213 ns
+============ ============ =========
+
+The clock network takes 16.30 mW at tt on the sustained workload, against
+19.32 mW in release 2.0, and misses the goal of 14.5 mW that the sign-off
+configuration sets. The goal is listed in signoff/pending. The figures are
+the sign-off ``clock_power_mw`` of run release_2_0 and of trial c2, whose
+layout is that of release 2.1, split by section with make clock-breakdown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Section
+     - Release 2.0
+     - Release 2.1
+   * - Trunk, from the pin to the root gate and the free branch
+     - 1.51 mW
+     - 1.30 mW
+   * - Distribution below the root gate to the other gates
+     - 5.14 mW
+     - 4.51 mW
+   * - Trees of the gates on the free branch
+     - 1.27 mW
+     - 0.91 mW
+   * - Trees of the bank gates
+     - 11.03 mW
+     - 9.25 mW
+   * - Trees of the memory gates
+     - 0.23 mW
+     - 0.21 mW
+   * - Ring clock
+     - 0.14 mW
+     - 0.12 mW
+   * - Total
+     - 19.32 mW
+     - 16.30 mW
+
+The balance cells take 0.74 mW of the 2.1 total, against 2.32 mW in release
+2.0. On the sustained workload the root gate is open in 99.8% of the cycles,
+59 bank gates and gates on the free branch in about 40%, 24 memory and
+capture gates in 11 to 17%, and 38 gates (configuration masks, ring data and
+the command register) never. Most of what is left is the distribution, which
+switches in every cycle, and the trees of the gates that are open in 40% of
+the cycles.
 
 In both test modes the clock mux gives the ring domain core_clk, and the
 tree below the mux is built with the rest of core_clk, so shift and capture
@@ -786,30 +931,6 @@ of other blocks whenever the ring runs. While the chains shift, every gate is
 open and the memories are clocked with chip selects that come from shifting
 registers, so memory contents are not kept through a scan test and the maps
 are loaded again after it.
-
-A shorter tree was tried first, as the spread had followed the insertion
-delay. A trunk built by hand below the root gate, with clkbuf_16 stages on
-long wires, took 0.35 to 0.45 ns a stage at ss and reached its latest
-register at 5.9 ns, no sooner than the builder's 5.6 ns. Copies of the bank
-gates whose registers span the die made the tree deeper, and the root gate
-at the centre of its sinks, 0.24 ns shorter on the placement, spread over
-0.95 ns once routed. At ss the insertion delay is set by the size of the
-die, and the spread by the error of the estimate, which the balance on the
-extracted wires removes.
-
-As built, the balance converged in three rounds and added 1,051 chain cells
-to the leaves of the tree, which has up to 28 buffer levels. The mean clock
-arrival at the registers and memory clock pins and the core skew over them,
-from the extracted final layout (make check-skew), are below. The skew is
-within the 0.6 ns limit at every corner.
-
-============ ============ =========
-Corner       Mean arrival Skew
-============ ============ =========
-ss_100C_1v60 6.308 ns     0.354 ns
-tt_025C_1v80 3.434 ns     0.241 ns
-ff_n40C_1v95 2.259 ns     0.185 ns
-============ ============ =========
 
 Power grid
 ----------
@@ -857,14 +978,18 @@ Shift clock  core_clk at 40 ns
 Chain ends   no chain ends on the first stage of a synchronizer
 ============ ===================================================================
 
-A chain that ended on the first stage of a synchronizer would load that stage
-with the route to a ``scan_out`` pin and shorten its resolution time. The
-reset bypass of the test modes is given under Clocks, resets and modes. Its
-multiplexer is listed as a test-mode crossing, and the shift simulation
+A chain that ended on the first stage of a synchronizer would load that
+stage with the route to a ``scan_out`` pin and shorten its resolution time.
+The reset bypass of the test modes is given under Clocks, resets and modes.
+Its multiplexer is listed as a test-mode crossing, and the shift simulation
 passes both values through every reset synchronizer register. The project's
 own checks are that shift simulation through every chain and a four-state
-simulation in which no control output is unknown after reset (the ring
-outputs from the second ring_clk edge of the ring reset).
+simulation of the routed netlist in which no candidate or ring output is
+unknown after reset. The ring inputs are unknown while the ring reset is
+held, and the core inputs are 0 during reset. The ring outputs are judged
+from half a ring_clk period after the second ring_clk edge of the ring
+reset, because the unit-delay cell models clear them 2 ns after that edge,
+and the candidate and ring outputs are counted apart.
 
 Budgets
 -------
