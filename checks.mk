@@ -274,8 +274,8 @@ clock-skew-trace: scripts/clock_skew_trace.py
 	  status=$$?; cat $(SKEW_TRACE_DIR)/trace.log; \
 	  test $$status -eq 0 && tail -1 $(SKEW_TRACE_DIR)/trace.log | grep -q '^clock skew trace: PASS, '
 
-# the trace must fail on a figure 2 ps off, and on a run whose test modes lost
-# the sink rows of the ring node's registers
+# the trace must fail on a figure 2 ps off, and on a run that lost the sink
+# rows of the pins within 10 ps of the figure's early end
 clock-skew-trace-bad: tests/cases/clock_skew_trace_bad.py
 	@test -f $(SKEW_TRACE_RUN)/report.json || { echo "no sign-off report $(SKEW_TRACE_RUN)/report.json"; exit 1; }
 	@mkdir -p $(CHECKS)/clock_skew_trace_bad
@@ -286,7 +286,7 @@ clock-skew-trace-bad: tests/cases/clock_skew_trace_bad.py
 	! $(MAKE) --no-print-directory clock-skew-trace SKEW_TRACE_RUN=$(CHECKS)/clock_skew_trace_bad/runs/rows \
 	  SKEW_TRACE_DIR=$(CHECKS)/clock_skew_trace_bad/rows
 	grep -q '^FAIL  clock_skew_ns .* ps apart against 1 ps$$' $(CHECKS)/clock_skew_trace_bad/rows/trace.log
-	@echo "clock-skew-trace failed on the changed figure and on the dropped sink rows, as it must"
+	@echo "clock-skew-trace failed on the changed figure and on the dropped sink rows of the earliest pins, as it must"
 
 # clock network power of a sign-off run by section of the tree and by kind
 BREAKDOWN_RUN ?= $(BUILD)/signoff/sector_logic
