@@ -9,12 +9,13 @@ inputs on the south edge. Ports, registers and the ring protocol are given
 in Sector logic interface, and the function and its derivations in Sector
 logic specification.
 
-These notes describe release 2.0. Its layout is built from the sources by
-the flow of release 1.0 and is not an ECO of an earlier layout. Unless a row
-names another source, the figures come from run release_2_0, the
-``make signoff`` of commit 851c157 from a clean clone (the sign-off run and
-the project's own checks on its layout), and from the committed constraints
-and sign-off configuration. The outline and the pin table are read from the
+These notes describe release 2.1. Its layout is built from the sources of
+release 2.0 with the clock tree designed for power (Sector logic
+specification, Clock tree and gating), and is not an ECO of an earlier
+layout. Unless a row names another source, the figures come from run
+signoff_2_1, the sign-off run with its own checks on the layout of the 2.1
+flow, which the release run rebuilds byte for byte, and from the committed
+constraints and sign-off configuration. The outline and the pin table are read from the
 routed layout, ``build/layout/final.def``.
 
 Outline
@@ -92,20 +93,22 @@ which lies this insertion delay after the pin.
 ========== ============ ============== =========
 Clock      Corner       Mean insertion Skew
 ========== ============ ============== =========
-core_clk   ss_100C_1v60 6.308 ns       0.354 ns
-core_clk   tt_025C_1v80 3.434 ns       0.241 ns
-core_clk   ff_n40C_1v95 2.259 ns       0.185 ns
-ring_clk   ss_100C_1v60 1.606 ns       0.026 ns
-ring_clk   tt_025C_1v80 0.877 ns       0.015 ns
-ring_clk   ff_n40C_1v95 0.578 ns       0.008 ns
+core_clk   ss_100C_1v60 6.169 ns       0.325 ns
+core_clk   tt_025C_1v80 3.351 ns       0.236 ns
+core_clk   ff_n40C_1v95 2.208 ns       0.213 ns
+ring_clk   ss_100C_1v60 1.758 ns       0.030 ns
+ring_clk   tt_025C_1v80 0.961 ns       0.018 ns
+ring_clk   ff_n40C_1v95 0.634 ns       0.012 ns
 ========== ============ ============== =========
 
 The core_clk figures are taken over every register and memory clock pin by
-make check-skew on the extracted final layout, whose tree is balanced at its
-leaves after routing (Sector logic specification, Clock tree and gating).
+make check-skew on the extracted final layout of release 2.1, whose tree is
+balanced after routing at its gates and then at its leaves (Sector logic
+specification, Clock tree and gating).
 The skew is the spread of the latest arrivals over the pins without derates,
 and the target of 0.6 ns is met at every corner. The ring_clk figures come
-from the clocks check of sign-off over the 70 port registers of ring_clk,
+from the clocks check of sign-off run signoff_2_1 over the 70 port registers
+of ring_clk,
 and the mean insertion and skew of ``ring_clk`` over every ring register are
 not given.
 
@@ -203,16 +206,17 @@ the chip.
 ============================= ======================================= ==========================
 Figure                        Value                                   Source
 ============================= ======================================= ==========================
-Static drop, VPWR             0.21% (3.84 mV), limit 3%               sign-off
-Static drop, VGND             0.18% (3.31 mV), limit 3%               sign-off
-Power at tt, workload         105.84 mW, 57.28 mW of it in the SRAMs  sign-off
+Static drop, VPWR             0.21% (3.79 mV), limit 3%               sign-off
+Static drop, VGND             0.18% (3.23 mV), limit 3%               sign-off
+Power at tt, workload         102.70 mW, 57.27 mW of it in the SRAMs  sign-off
+Clock network power           16.30 mW at tt, goal 14.5 mW            sign-off
 SRAM power                    at least 4 mW each                      ``[power] macro_mw`` of the
                                                                       sign-off limits
-Idle power                    3.54% of the load power at tt           check-idle
+Idle power                    3.27% of the load power at tt           check-idle
 ============================= ======================================= ==========================
 
 The workload runs two crossings per five core_clk cycles at 9.98 ns (bench
-run ``test=workload,seed=1``). At 1.80 V its 105.84 mW is about 58.8 mA.
+run ``test=workload,seed=1``). At 1.80 V its 102.70 mW is about 57.1 mA.
 The peak current and the drop under switching were not analysed.
 
 Resets
@@ -388,8 +392,8 @@ corner.
 The timing models do not carry ``set_max_delay``, and a Liberty model can't
 hold the 10 ns bound on ``ring_rst_n``. The models give ``ring_rst_n`` a
 setup arc to ``ring_clk`` alone, the pin's path to the first synchronizer
-stage, and no hold arc. That path is at most 0.935 ns at ss, 0.528 ns at
-tt and 0.395 ns at ff, within the bound of 10 ns. The bound itself, and
+stage, and no hold arc. That path is at most 1.098 ns at ss, 0.617 ns at
+tt and 0.446 ns at ff, within the bound of 10 ns. The bound itself, and
 with it the setup window of the last 10 ns before an edge (Resets), travels
 in the func view ``sector_logic_func.sdc``, which the chip must read with
 the models. ``make check-handoff`` checks that each view was

@@ -1093,7 +1093,7 @@ chains.
 RTL freeze
 ----------
 
-The RTL of release 2.0 is frozen. An RTL change needs a reason from a
+The RTL of release 2.0 is frozen, and release 2.1 changes none of it. An RTL change needs a reason from a
 sign-off report, a review item or a failing test, and the coverage check
 runs in continuous integration with the bench, mutant and layout checks. A
 new minor revision is made in metal on the layout of the release, with the
@@ -1116,8 +1116,10 @@ Release Commit                 Change
 2.0     851c157                new layout from the sources with the rules of 1.1 to 1.3 in the
                                RTL, and the id register at 0x534C0200 with its minor revision
                                from tie cells
+2.1     82341e3                new layout of the 2.0 sources with the clock tree designed for
+                               power (Clock tree and gating); RTL and id unchanged
 ======= ====================== ===============================================================
 
-Releases 1.0 to 1.3 read 0x534C0100 in ``id``, and each is built and signed
-off from its own commit with ``make signoff``. The main line builds release
-2.0 alone.
+Releases 1.0 to 1.3 read 0x534C0100 in ``id``, releases 2.0 and 2.1 read
+0x534C0200, and each is built and signed off from its own commit with
+``make signoff``. The main line builds release 2.1 alone.

@@ -26,3 +26,9 @@ release_1_2,72d6890,signoff,0.631,0.00,0.086,0,0,5230648,86384,release_1_2.rst
 release_1_3,7a9fd7b,signoff,0.631,0.00,0.086,0,0,5230648,86384,release_1_3.rst
 signoff_respin,e4a121c (work tree),signoff,0.410,0.00,0.105,0,0,5230648,86212,release_2_0_respin.rst
 release_2_0,851c157,signoff,0.410,0.00,0.105,0,0,5230648,86212,release_2_0.rst
+clock_trial_b,3ce92bf (trial work tree),finish,0.157,,0.078,0,,5230648,84700,clock_power.rst
+clock_trial_c2,3ce92bf (trial work tree),finish,0.231,,0.088,0,,5230648,84407,clock_power.rst
+clock_trial_d,2fe816a (trial work tree),finish,0.109,,0.107,0,,5230648,84615,clock_power.rst
+clock_trial_g,2fe816a (trial work tree),finish,0.113,,0.112,0,,5230648,83656,clock_power.rst
+signoff_2_1,11b426c (build of 9ffff16's flow),signoff,0.439,0.00,0.072,0,0,5230648,84407,clock_power.rst
+release_2_1,82341e3,signoff,0.439,0.00,0.072,0,0,5230648,84407,release_2_1.rst
