@@ -856,9 +856,10 @@ build gives byte for byte (Clock power of release 2.1, Result).
        0.479 ns without the ring registers. The specification defines it
        beside the core skew and applies no limit to it (Sector logic
        specification, Clock tree and gating).
-     - make clock-skew-trace on run signoff_2_1, and clock-skew-trace-bad,
-       which must fail on the figure moved by 2 ps and on the ring rows
-       dropped.
+     - make clock-skew-trace on runs signoff_2_1 and release_2_1 (0.420
+       ns, core registers in every mode), and clock-skew-trace-bad, which
+       must fail on the figure moved by 2 ps and on the rows of the pins
+       within 10 ps of its early end dropped.
    * - F20-2
      - low
      - The four-state check held the ring inputs at 0 during the ring reset,
