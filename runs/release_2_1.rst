@@ -129,6 +129,15 @@ The 2.0 breakdown is that of the build folder's sign-off run of the 2.0
 layout, whose figures equal run release_2_0's; its clock wire is from make
 clock-baseline on that layout.
 
+Continuous integration
+----------------------
+
+``bash .ci/run`` from a clean clone of 82341e3, with an empty HOME, ran its
+21 steps in two lanes after this run, alone on the machine, from 16:25:23
+to 16:40:05 UTC: 21 passed, 0 failed, in 14.7 minutes. The function lane
+(7 cores) ended after 10.6 minutes and the layout lane (8 cores) with the
+run.
+
 Not run
 -------
 

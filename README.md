@@ -149,14 +149,12 @@ CI (.ci/run, its steps from `make ci-steps`) runs the lock, design, bench,
 mutant and coverage checks, synthesis and the layout at full size through
 routing with the early sign-off, the floorplan and layout gates and their
 bad cases, the equivalence of the routed netlist with its bad case, and
-the own bench runs with theirs. A clean clone of commit 851c157 ran it alone
-in 32.8 minutes (21 passed, 0 failed), and another in 39.8 minutes beside
-run release_2_0; the aim of 30 minutes is missed by 2.8 minutes, most of the
-time going to the bench, mutant and coverage checks (172, 283 and 232 s
-inside the command) and the full-size layout. The steps now run in the two
-lanes of `make ci-lanes` side by side, the layout lane on 8 cores and the
-function lane on the others, each with its own log in build/ci/lanes/, in a
-time that is still to be measured.
+the own bench runs with theirs. The steps run in the two lanes of
+`make ci-lanes` side by side, the layout lane on 8 cores and the function
+lane on the other 7, each with its own log in build/ci/lanes/. A clean clone
+of commit 82341e3 with an empty HOME ran it alone in 14.7 minutes (21
+passed, 0 failed; the function lane ended after 10.6 minutes), against the
+aim of 30 minutes and 32.8 minutes in one sequence for release 2.0.
 
 Sign-off is the installed `signoff` command, configured in
 signoff/sector_logic.toml with the locked limits; only SIGNOFF PASS counts.
