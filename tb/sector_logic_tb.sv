@@ -1731,6 +1731,44 @@ module sector_logic_tb #(
       write_after_withdrawn_read(at);
   endtask
 
+  // Mask word 31 covers strip pivots 32 to 63, so with two pivot passes both
+  // halves read it. It is written again and again while crossings come every
+  // two cycles, and each crossing must see the old or the new word. Pivots 40
+  // and 56 are masked together or not at all, so a crossing that took one
+  // half with each word shows column 1 without column 2.
+  task automatic run_mask_race();
+    crossing_t crossing = '0;
+    logic [31:0] both = (32'd1 << (40 - 32)) | (32'd1 << (56 - 32));
+    bit traffic_done = 1'b0;
+
+    set_rows('{2, HALF_ROWS + 11});
+    ring_write(ADDRESS_CONTROL, {24'd0, 4'd8, 4'd1});
+    load_maps(0);
+    foreach (active_rows[i]) begin
+      int pivot = row_first_channel(active_rows[i]) + 2;
+      crossing.wire_pivot[pivot] = 1'b1;
+      crossing.wire_l0[pivot] = 1'b1;
+      crossing.wire_l1[pivot] = 1'b1;
+    end
+    crossing.strip_pivot[40] = 1'b1;
+    crossing.strip_l0[40] = 1'b1;
+    crossing.strip_pivot[56] = 1'b1;
+    crossing.strip_l0[56] = 1'b1;
+
+    fork
+      begin
+        repeat (3000) begin
+          core_step(1'b1, crossing, 1'b0);
+          core_step(1'b0, '0, 1'b0);
+        end
+        traffic_done = 1'b1;
+      end
+      for (int i = 0; !traffic_done; i++)
+        ring_write(ADDRESS_MASK + 16'd31, i % 2 ? both : 32'd0);
+    join
+    drain();
+  endtask
+
   // review case R2-5: a strobe one cycle after an accepted one, while the input register is held
   task automatic run_dropped_strobe();
     int dropped = 0;
@@ -2736,6 +2774,7 @@ module sector_logic_tb #(
     TEST_MODE,
     READBACK_RESET,
     DROPPED_STROBE,
+    MASK_RACE,
     RING_RESET_RELEASE,
     RING_RESET_ASSERT,
     BOTH_RESETS_TRANSFER
@@ -2754,6 +2793,7 @@ module sector_logic_tb #(
       "test_mode": return TEST_MODE;
       "readback_reset": return READBACK_RESET;
       "dropped_strobe": return DROPPED_STROBE;
+      "mask_race": return MASK_RACE;
       "ring_reset_release": return RING_RESET_RELEASE;
       "ring_reset_assert": return RING_RESET_ASSERT;
       "both_resets_transfer": return BOTH_RESETS_TRANSFER;
@@ -2785,6 +2825,7 @@ module sector_logic_tb #(
   `TEST_PROCESS(TEST_MODE, run_test_mode)
   `TEST_PROCESS(READBACK_RESET, run_readback_reset)
   `TEST_PROCESS(DROPPED_STROBE, run_dropped_strobe)
+  `TEST_PROCESS(MASK_RACE, run_mask_race)
   `TEST_PROCESS(RING_RESET_RELEASE, run_ring_reset_release)
   `TEST_PROCESS(RING_RESET_ASSERT, run_ring_reset_assert)
   `TEST_PROCESS(BOTH_RESETS_TRANSFER, run_both_resets_transfer)
