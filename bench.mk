@@ -3,16 +3,16 @@ BENCH_FILES ?= model/sl_model_pkg.sv tb/sl_bench_pkg.sv tb/sector_logic_tb.sv
 BENCH_RTL ?= $(RTL)
 BENCH_LINES := '^test \|^end of test\|^FIGURE\|^BENCH\|^readback of\|crossings accepted\|^both resets'
 
-.PHONY: bench-gate bench-gate-bad bench-two-pass bench-two-pass-bad bench-both-resets bench-both-resets-bad \
+.PHONY: bench-gate bench-gate-bad bench-two-pass bench-two-pass-bad bench-mask-race-bad bench-both-resets bench-both-resets-bad \
   bench-ring-reset-bad bench-netlist bench-netlist-bad
 
 # the bench's own runs in make signoff, and their bad cases
 BENCH_OWN_CHECKS := bench-gate bench-two-pass bench-both-resets bench-netlist
-BENCH_OWN_CHECK_BAD := bench-gate-bad bench-two-pass-bad bench-both-resets-bad bench-ring-reset-bad bench-netlist-bad
+BENCH_OWN_CHECK_BAD := bench-gate-bad bench-two-pass-bad bench-mask-race-bad bench-both-resets-bad bench-ring-reset-bad bench-netlist-bad
 
 # the runs that CI takes; the netlist runs read the routed netlist, so CI
 # takes them after make final
-BENCH_CI_CHECKS := bench-gate bench-gate-bad bench-two-pass bench-two-pass-bad bench-both-resets bench-both-resets-bad \
+BENCH_CI_CHECKS := bench-gate bench-gate-bad bench-two-pass bench-two-pass-bad bench-mask-race-bad bench-both-resets bench-both-resets-bad \
   bench-ring-reset-bad bench-netlist bench-netlist-bad
 
 # BENCH_INSIDE builds the pass count and the root gate probe, which sign-off's bench can't hold
@@ -39,11 +39,12 @@ bench-gate-bad: $(BENCH_DIR)/gate_bad/sl_config.sv $(BENCH_RTL) $(BENCH_FILES) $
 	grep -q 'root gate u_core_gate still open' $(BENCH_DIR)/gate_bad/readback_reset.log
 	@echo "bench-gate failed on the busy flag that holds the root gate open, as it must"
 
-# two pivot passes: latency and interval from the workload, overruns, and review case R2-5
+# two pivot passes: latency and interval from the workload, overruns, review
+# case R2-5, and mask writes between the two passes of a crossing
 TWO_PASS_DIR ?= $(BENCH_DIR)/two_pass
 TWO_PASS_LATENCY ?= 16
 TWO_PASS_INTERVAL ?= 2.0
-TWO_PASS_RUNS := workload:1 overrun:4 dropped_strobe:11
+TWO_PASS_RUNS := workload:1 overrun:4 dropped_strobe:11 mask_race:1
 
 bench-two-pass: $(BENCH_RTL) $(BENCH_FILES) $(CELL_MODELS)
 	@mkdir -p $(TWO_PASS_DIR)
@@ -75,6 +76,25 @@ bench-two-pass-bad:
 	  > $(BENCH_DIR)/two_pass_bad/make.log 2>&1
 	grep -q '^latency 16 cycles, expected 15$$' $(BENCH_DIR)/two_pass_bad/make.log
 	@echo "bench-two-pass failed where it expected a latency of 15 cycles, as it must"
+
+# mask_race must fail on a copy of the RTL whose two-pass build masks the hits
+# behind the input registers, where the second pass reads the mask one edge later
+$(BENCH_DIR)/mask_race_bad/sl_hit_capture.sv: rtl/sl_hit_capture.sv
+	@mkdir -p $(@D)
+	sed 's/^  if (PIVOT_PASSES > 1) begin : g_input_mask$$/  if (0) begin : g_input_mask/' $< > $@
+	grep -q '^  if (0) begin : g_input_mask$$' $@
+
+$(BENCH_DIR)/mask_race_bad/sl_coincidence.sv: rtl/sl_coincidence.sv
+	@mkdir -p $(@D)
+	sed 's/^  if (PIVOT_PASSES > 1) begin : g_masked_input$$/  if (0) begin : g_masked_input/' $< > $@
+	grep -q '^  if (0) begin : g_masked_input$$' $@
+
+bench-mask-race-bad: $(BENCH_DIR)/mask_race_bad/sl_hit_capture.sv $(BENCH_DIR)/mask_race_bad/sl_coincidence.sv \
+    $(BENCH_RTL) $(BENCH_FILES) $(CELL_MODELS)
+	! { $(call bench_run,$(BENCH_DIR)/mask_race_bad/mask_race.log,\
+	  $(filter-out %/sl_hit_capture.sv %/sl_coincidence.sv,$(BENCH_RTL)) $(wordlist 1,2,$^),2,+test=mask_race +seed=1); }
+	grep -q '^BENCH FAIL .*crossing of cycle' $(BENCH_DIR)/mask_race_bad/mask_race.log
+	@echo "mask_race failed on the two-pass build with the masks behind the input registers, as it must"
 
 # both resets in each cycle of a transfer, every register of the RTL from a random two-state start
 BOTH_RESETS_SEED := 3

@@ -174,7 +174,9 @@ module sector_logic #(
   );
 
   // pipeline
-  sl_hit_capture u_hit_capture (
+  sl_hit_capture #(
+    .PIVOT_PASSES (PIVOT_PASSES)
+  ) u_hit_capture (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),
@@ -188,6 +190,7 @@ module sector_logic #(
     .hit_strip_pivot (hit_strip_pivot),
     .inner_map       (inner_map),
     .inner_tile      (inner_tile),
+    .channel_mask    (channel_mask),
     .valid_1         (valid_1),
     .crossing_1      (crossing_1),
     .wire_l0_1       (wire_l0_1),

@@ -83,13 +83,24 @@ module sl_coincidence
   logic [95:0]  strip_l1;
   logic [95:0]  strip_pivot;
 
-  assign wire_l0 = wire_l0_1 & ~channel_mask[MASK_WIRE_L0 +: WIRE_CHANNELS];
-  assign wire_l1 = wire_l1_1 & ~channel_mask[MASK_WIRE_L1 +: WIRE_CHANNELS];
-  assign wire_l2 = wire_l2_1 & ~channel_mask[MASK_WIRE_L2 +: WIRE_CHANNELS];
-  assign wire_pivot = wire_pivot_1 & ~channel_mask[MASK_WIRE_PIVOT +: WIRE_CHANNELS];
-  assign strip_l0 = strip_l0_1 & ~channel_mask[MASK_STRIP_L0 +: STRIP_CHANNELS];
-  assign strip_l1 = strip_l1_1 & ~channel_mask[MASK_STRIP_L1 +: STRIP_CHANNELS];
-  assign strip_pivot = strip_pivot_1 & ~channel_mask[MASK_STRIP_PIVOT +: STRIP_CHANNELS];
+  // with two passes the input registers hold the hits already masked
+  if (PIVOT_PASSES > 1) begin : g_masked_input
+    assign wire_l0 = wire_l0_1;
+    assign wire_l1 = wire_l1_1;
+    assign wire_l2 = wire_l2_1;
+    assign wire_pivot = wire_pivot_1;
+    assign strip_l0 = strip_l0_1;
+    assign strip_l1 = strip_l1_1;
+    assign strip_pivot = strip_pivot_1;
+  end else begin : g_mask
+    assign wire_l0 = wire_l0_1 & ~channel_mask[MASK_WIRE_L0 +: WIRE_CHANNELS];
+    assign wire_l1 = wire_l1_1 & ~channel_mask[MASK_WIRE_L1 +: WIRE_CHANNELS];
+    assign wire_l2 = wire_l2_1 & ~channel_mask[MASK_WIRE_L2 +: WIRE_CHANNELS];
+    assign wire_pivot = wire_pivot_1 & ~channel_mask[MASK_WIRE_PIVOT +: WIRE_CHANNELS];
+    assign strip_l0 = strip_l0_1 & ~channel_mask[MASK_STRIP_L0 +: STRIP_CHANNELS];
+    assign strip_l1 = strip_l1_1 & ~channel_mask[MASK_STRIP_L1 +: STRIP_CHANNELS];
+    assign strip_pivot = strip_pivot_1 & ~channel_mask[MASK_STRIP_PIVOT +: STRIP_CHANNELS];
+  end
 
   // channels beyond the sector edge
   logic [WIRE_CHANNELS+2*WIRE_WINDOW-1:0]   padded_wire_l0;

@@ -1,6 +1,8 @@
 module sl_hit_capture
   import sl_pkg::*;
-(
+#(
+  parameter int PIVOT_PASSES = 1
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -15,6 +17,7 @@ module sl_hit_capture
   input  logic [95:0]  hit_strip_pivot,
   input  logic [23:0]  inner_map,
   input  logic [7:0]   inner_tile,
+  input  logic [1055:0] channel_mask,
 
   output logic         valid_1,
   output logic [1:0]   crossing_1,
@@ -47,6 +50,36 @@ module sl_hit_capture
     end
   end
 
+  // channel masks
+  // with two passes the second half of the pivots is evaluated one edge after
+  // the first, so the masks are applied here, where the whole crossing reads
+  // them at one edge, rather than behind the input registers
+  logic [191:0] wire_l0_in;
+  logic [191:0] wire_l1_in;
+  logic [191:0] wire_l2_in;
+  logic [191:0] wire_pivot_in;
+  logic [95:0]  strip_l0_in;
+  logic [95:0]  strip_l1_in;
+  logic [95:0]  strip_pivot_in;
+
+  if (PIVOT_PASSES > 1) begin : g_input_mask
+    assign wire_l0_in = hit_wire_l0 & ~channel_mask[MASK_WIRE_L0 +: WIRE_CHANNELS];
+    assign wire_l1_in = hit_wire_l1 & ~channel_mask[MASK_WIRE_L1 +: WIRE_CHANNELS];
+    assign wire_l2_in = hit_wire_l2 & ~channel_mask[MASK_WIRE_L2 +: WIRE_CHANNELS];
+    assign wire_pivot_in = hit_wire_pivot & ~channel_mask[MASK_WIRE_PIVOT +: WIRE_CHANNELS];
+    assign strip_l0_in = hit_strip_l0 & ~channel_mask[MASK_STRIP_L0 +: STRIP_CHANNELS];
+    assign strip_l1_in = hit_strip_l1 & ~channel_mask[MASK_STRIP_L1 +: STRIP_CHANNELS];
+    assign strip_pivot_in = hit_strip_pivot & ~channel_mask[MASK_STRIP_PIVOT +: STRIP_CHANNELS];
+  end else begin : g_input_unmasked
+    assign wire_l0_in = hit_wire_l0;
+    assign wire_l1_in = hit_wire_l1;
+    assign wire_l2_in = hit_wire_l2;
+    assign wire_pivot_in = hit_wire_pivot;
+    assign strip_l0_in = hit_strip_l0;
+    assign strip_l1_in = hit_strip_l1;
+    assign strip_pivot_in = hit_strip_pivot;
+  end
+
   // wire layers
   for (genvar s = 0; s < WIRE_CHANNELS / SLICE; s++) begin : g_wire
     logic             slice_clk;
@@ -63,10 +96,10 @@ module sl_hit_capture
     );
 
     always_ff @(posedge slice_clk) begin
-      l0 <= hit_wire_l0[SLICE*s +: SLICE];
-      l1 <= hit_wire_l1[SLICE*s +: SLICE];
-      l2 <= hit_wire_l2[SLICE*s +: SLICE];
-      pivot <= hit_wire_pivot[SLICE*s +: SLICE];
+      l0 <= wire_l0_in[SLICE*s +: SLICE];
+      l1 <= wire_l1_in[SLICE*s +: SLICE];
+      l2 <= wire_l2_in[SLICE*s +: SLICE];
+      pivot <= wire_pivot_in[SLICE*s +: SLICE];
     end
 
     assign wire_l0_1[SLICE*s +: SLICE] = l0;
@@ -90,9 +123,9 @@ module sl_hit_capture
     );
 
     always_ff @(posedge slice_clk) begin
-      l0 <= hit_strip_l0[SLICE*s +: SLICE];
-      l1 <= hit_strip_l1[SLICE*s +: SLICE];
-      pivot <= hit_strip_pivot[SLICE*s +: SLICE];
+      l0 <= strip_l0_in[SLICE*s +: SLICE];
+      l1 <= strip_l1_in[SLICE*s +: SLICE];
+      pivot <= strip_pivot_in[SLICE*s +: SLICE];
     end
 
     assign strip_l0_1[SLICE*s +: SLICE] = l0;
