@@ -57,10 +57,12 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-OWN_CHECKS := check-floorplan check-layout equivalence rtl-equivalence checks check-ring-reset-output reference check-handoff \
+OWN_CHECKS := check-floorplan check-layout equivalence rtl-equivalence checks check-ring-reset-output check-core-reset-memory \
+  reference check-handoff \
   clock-baseline clock-breakdown clock-skew-trace $(BENCH_OWN_CHECKS)
 OWN_CHECK_BAD := check-floorplan-bad check-layout-bad equivalence-bad rtl-equivalence-bad check-xprop-bad check-xprop-ring-bad \
-  check-scan-bad check-skew-bad check-sram-slew-bad check-idle-bad check-ring-reset-output-bad reference_bad check-handoff-bad \
+  check-scan-bad check-skew-bad check-sram-slew-bad check-idle-bad check-ring-reset-output-bad check-core-reset-memory-bad \
+  reference_bad check-handoff-bad \
   check-handoff-constraints-bad clock-baseline-bad clock-breakdown-bad clock-skew-trace-bad $(BENCH_OWN_CHECK_BAD)
 
 .PHONY: own-checks

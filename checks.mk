@@ -4,7 +4,8 @@ CHECK_ENV := VIEWS=$(VIEWS)
 LAYOUT_DEF := $(firstword $(wildcard $(LAYOUT)/final.def) $(LAYOUT)/placed.def)
 
 .PHONY: checks check-xprop check-xprop-bad check-xprop-ring-bad check-scan check-scan-bad check-skew check-skew-bad \
-  check-sram-slew check-sram-slew-bad check-idle check-idle-bad check-ring-reset-output check-ring-reset-output-bad
+  check-sram-slew check-sram-slew-bad check-idle check-idle-bad check-ring-reset-output check-ring-reset-output-bad \
+  check-core-reset-memory check-core-reset-memory-bad
 
 checks: check-xprop check-scan check-skew check-sram-slew check-idle
 
@@ -235,6 +236,50 @@ check-ring-reset-output-bad: $(RING_OUTPUT_BAD)/func.sdc
 	  RING_OUTPUT_DIR=$(RING_OUTPUT_BAD) RING_OUTPUT_CORNERS=ss_100C_1v60
 	grep -q '^ring reset output: FAIL, negative slack at ss_100C_1v60$$' $(RING_OUTPUT_BAD)/ss_100C_1v60.log
 	@echo "check-ring-reset-output failed on the ring output budget of 39 ns, as it must"
+
+# the paths from the core reset synchronizer through the clear arcs of the
+# core registers to the memory inputs and memory clock gate enables, on the
+# extraction of the layout
+CORE_RESET_DEF ?= $(LAYOUT)/final.def
+CORE_RESET_EXTRACTION ?= $(LAYOUT)/final_extraction.sha256
+CORE_RESET_SDC ?= $(FUNC_SDC)
+CORE_RESET_DIR ?= $(CHECKS)/core_reset_memory
+CORE_RESET_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+check-core-reset-memory: scripts/core_reset_memory.tcl scripts/extraction_of.sh $(CORE_RESET_SDC) $(SRAM_VIEWS)
+	@mkdir -p $(CORE_RESET_DIR)
+	@test -f $(CORE_RESET_DEF) || { echo "no layout $(CORE_RESET_DEF)"; exit 1; }
+	@echo "layout $(CORE_RESET_DEF), constraints $(CORE_RESET_SDC)"
+	@failed=0; \
+	for corner in $(CORE_RESET_CORNERS); do \
+	  spef=$$(scripts/extraction_of.sh $(CORE_RESET_DEF) $(CORE_RESET_EXTRACTION) $(call rc_of,$$corner)); \
+	  if [ -z "$$spef" ]; then echo "no extraction of $(CORE_RESET_DEF) at $$corner"; failed=1; continue; fi; \
+	  $(CHECK_ENV) DEF=$(CORE_RESET_DEF) CORNER=$$corner SPEF=$$spef SDC=$(CORE_RESET_SDC) \
+	    $(PNR) -exit scripts/core_reset_memory.tcl > $(CORE_RESET_DIR)/$$corner.log 2>&1; \
+	  status=$$?; grep -h '^corner\|^[0-9]* memories\|^paths without\|^max\|^min\|^setup\|^hold\|^open\|^FIGURE\|^core reset memory' \
+	    $(CORE_RESET_DIR)/$$corner.log; \
+	  test $$status -eq 0 && grep -q '^core reset memory: \(PASS\|OPEN at \)' $(CORE_RESET_DIR)/$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+# the check must fail at tt, where nothing is listed, with the clear arc of the
+# select register of window map 0 annotated with 9 ns in a copy of the
+# constraints
+CORE_RESET_BAD := $(CHECKS)/core_reset_memory_bad
+
+$(CORE_RESET_BAD)/func.sdc: $(FUNC_SDC) constraints/electrical.sdc
+	@mkdir -p $(@D)
+	cp constraints/electrical.sdc $(@D)/
+	cp $< $@
+	echo 'set_assigned_delay -cell -max -from [get_pins {u_window_lookup.ring_map_select[0]$$_DFF_PN0_/RESET_B}] -to [get_pins {u_window_lookup.ring_map_select[0]$$_DFF_PN0_/Q}] 9.0' >> $@
+
+check-core-reset-memory-bad: $(CORE_RESET_BAD)/func.sdc
+	! $(MAKE) --no-print-directory check-core-reset-memory CORE_RESET_SDC=$< \
+	  CORE_RESET_DIR=$(CORE_RESET_BAD) CORE_RESET_CORNERS=tt_025C_1v80
+	grep -q '^max worst u_window_lookup.u_window_map\[0\]\.[^ ]* slack -[0-9.]* .* through u_window_lookup.ring_map_select\[0\]' \
+	  $(CORE_RESET_BAD)/tt_025C_1v80.log
+	grep -q '^core reset memory: FAIL, negative slack at tt_025C_1v80$$' $(CORE_RESET_BAD)/tt_025C_1v80.log
+	@echo "check-core-reset-memory failed on a 9 ns clear arc in the select register of window map 0, as it must"
 
 # clock network power, insertion and cell counts as the baseline of the clock
 # work, from the sign-off report of the layout and its DEF
