@@ -25,7 +25,7 @@ SIGNOFF_CONFIG := signoff/sector_logic.toml
 # no target: the flow at full size with its gates, bad cases, equivalence and
 # the bench runs on the routed netlist, and the function checks with the
 # bench runs on the RTL.
-CI_LAYOUT_STEPS ?= synth place ci-early check-floorplan check-floorplan-bad final \
+CI_LAYOUT_STEPS ?= synth place ci-early check-floorplan check-floorplan-bad check-chains check-chains-bad final \
   check-layout check-layout-bad equivalence equivalence-bad $(filter bench-netlist%,$(BENCH_CI_CHECKS))
 CI_FUNCTION_STEPS ?= ci-function ci-coverage $(filter-out bench-netlist%,$(BENCH_CI_CHECKS))
 CI_STEPS = $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS)
@@ -58,11 +58,11 @@ signoff: final
 	exit $$status
 
 OWN_CHECKS := check-floorplan check-layout equivalence rtl-equivalence checks check-ring-reset-output check-core-reset-memory \
-  reference check-handoff \
+  check-chains reference check-handoff \
   clock-baseline clock-breakdown clock-skew-trace $(BENCH_OWN_CHECKS)
 OWN_CHECK_BAD := check-floorplan-bad check-layout-bad equivalence-bad rtl-equivalence-bad check-xprop-bad check-xprop-ring-bad \
   check-scan-bad check-skew-bad check-sram-slew-bad check-idle-bad check-ring-reset-output-bad check-core-reset-memory-bad \
-  reference_bad check-handoff-bad \
+  check-chains-bad reference_bad check-handoff-bad \
   check-handoff-constraints-bad clock-baseline-bad clock-breakdown-bad clock-skew-trace-bad $(BENCH_OWN_CHECK_BAD)
 
 .PHONY: own-checks

@@ -5,7 +5,7 @@ LAYOUT_DEF := $(firstword $(wildcard $(LAYOUT)/final.def) $(LAYOUT)/placed.def)
 
 .PHONY: checks check-xprop check-xprop-bad check-xprop-ring-bad check-scan check-scan-bad check-skew check-skew-bad \
   check-sram-slew check-sram-slew-bad check-idle check-idle-bad check-ring-reset-output check-ring-reset-output-bad \
-  check-core-reset-memory check-core-reset-memory-bad
+  check-core-reset-memory check-core-reset-memory-bad check-chains check-chains-bad
 
 checks: check-xprop check-scan check-skew check-sram-slew check-idle
 
@@ -52,7 +52,7 @@ check-xprop-ring-bad: $(CHECKS)/xprop_ring_bad/sector_logic.v
 SCAN_DEF ?= $(LAYOUT_DEF)
 SCAN_DIR ?= $(CHECKS)/scan
 
-check-scan: scripts/scan_chains.tcl scripts/scan_shift_tb.sv $(CELL_MODELS) $(SRAM_VIEWS)
+check-scan: scripts/scan_chains.tcl scripts/targets.tcl scripts/scan_shift_tb.sv $(CELL_MODELS) $(SRAM_VIEWS)
 	@mkdir -p $(SCAN_DIR)
 	@test -f $(SCAN_DEF) || { echo "no layout $(SCAN_DEF)"; exit 1; }
 	@echo "layout $(SCAN_DEF)"
@@ -236,6 +236,41 @@ check-ring-reset-output-bad: $(RING_OUTPUT_BAD)/func.sdc
 	  RING_OUTPUT_DIR=$(RING_OUTPUT_BAD) RING_OUTPUT_CORNERS=ss_100C_1v60
 	grep -q '^ring reset output: FAIL, negative slack at ss_100C_1v60$$' $(RING_OUTPUT_BAD)/ss_100C_1v60.log
 	@echo "check-ring-reset-output failed on the ring output budget of 39 ns, as it must"
+
+# the chains traced on the placed design against the scan targets, without
+# the shift simulation
+CHAINS_DEF ?= $(LAYOUT)/placed.def
+CHAINS_DIR ?= $(CHECKS)/chains
+
+check-chains: scripts/scan_chains.tcl scripts/targets.tcl $(SRAM_VIEWS)
+	@mkdir -p $(CHAINS_DIR)
+	@test -f $(CHAINS_DEF) || { echo "no layout $(CHAINS_DEF)"; exit 1; }
+	@echo "layout $(CHAINS_DEF)"
+	@$(CHECK_ENV) DESIGN=$(CHAINS_DEF) $(OPENROAD) -exit scripts/scan_chains.tcl > $(CHAINS_DIR)/chains.log 2>&1; \
+	  status=$$?; grep -h '^chain\|^error\|^reset\|^FIGURE\|^scan' $(CHAINS_DIR)/chains.log; \
+	  test $$status -eq 0 && grep -q '^scan chains: PASS' $(CHAINS_DIR)/chains.log
+
+# the trace must fail on a copy of the placed design in which chain 5 skips a
+# flop, and on one in which 60 flops of chain 1 move to the end of chain 0
+CHAINS_BAD := $(CHECKS)/chains_bad
+
+check-chains-bad: tests/cases/scan_skip.tcl tests/cases/scan_grow.tcl $(SRAM_VIEWS)
+	@mkdir -p $(CHAINS_BAD)/skip $(CHAINS_BAD)/grow
+	$(CHECK_ENV) DEF=$(CHAINS_DEF) BAD_DEF=$(CHAINS_BAD)/skip/placed.def \
+	  $(OPENROAD) -exit tests/cases/scan_skip.tcl > $(CHAINS_BAD)/skip/mutate.log 2>&1 \
+	  || { tail -20 $(CHAINS_BAD)/skip/mutate.log; exit 1; }
+	grep '^scan_skip' $(CHAINS_BAD)/skip/mutate.log
+	! $(MAKE) --no-print-directory check-chains CHAINS_DEF=$(CHAINS_BAD)/skip/placed.def CHAINS_DIR=$(CHAINS_BAD)/skip
+	grep -q '^error: chain 5 forks' $(CHAINS_BAD)/skip/chains.log
+	grep -q '^error: [0-9]* flops on no chain' $(CHAINS_BAD)/skip/chains.log
+	grep -q '^error: 15 chains traced whole, target 16$$' $(CHAINS_BAD)/skip/chains.log
+	$(CHECK_ENV) DEF=$(CHAINS_DEF) BAD_DEF=$(CHAINS_BAD)/grow/placed.def \
+	  $(OPENROAD) -exit tests/cases/scan_grow.tcl > $(CHAINS_BAD)/grow/mutate.log 2>&1 \
+	  || { tail -20 $(CHAINS_BAD)/grow/mutate.log; exit 1; }
+	grep '^scan_grow' $(CHAINS_BAD)/grow/mutate.log
+	! $(MAKE) --no-print-directory check-chains CHAINS_DEF=$(CHAINS_BAD)/grow/placed.def CHAINS_DIR=$(CHAINS_BAD)/grow
+	grep -q '^error: the longest chain is [0-9.]*% longer than the shortest, against 10%$$' $(CHAINS_BAD)/grow/chains.log
+	@echo "check-chains failed on the chain that skips a flop and on the chain grown by 60 flops, as it must"
 
 # the paths from the core reset synchronizer through the clear arcs of the
 # core registers to the memory inputs and memory clock gate enables, on the

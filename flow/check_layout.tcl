@@ -1,5 +1,6 @@
 source flow/settings/kit.tcl
 source flow/settings/floorplan.tcl
+source scripts/targets.tcl
 set layout $::env(LAYOUT)
 set design [expr {[info exists ::env(DB)] ? $::env(DB) : "$layout/final.odb"}]
 
@@ -238,6 +239,66 @@ foreach net [$block getNets] {
 check [expr {[llength $unrouted] == 0}] \
   "[llength $unrouted] of [expr {$routed_nets + [llength $unrouted]}] signal nets unrouted[first $unrouted]" \
   "[llength $unrouted] unrouted nets"
+
+# signal wires, clock nets included, on the target routing layers only; a
+# path may start on a cell pin below the lowest layer and leave it by a via,
+# but no segment, patch or via may lie outside the layers
+set tech [[ord::get_db] getTech]
+set lowest [[$tech findLayer [lindex $routing_layers 0]] getRoutingLevel]
+set highest [[$tech findLayer [lindex $routing_layers 1]] getRoutingLevel]
+set layer_use [dict create]
+set off_layer {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set previous ""
+  set outside 0
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                  $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set previous ""
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne "" && $point ne $previous} {
+        set level [$layer getRoutingLevel]
+        dict incr layer_use [$layer getName]
+        if {$level < $lowest || $level > $highest} {
+          set outside 1
+        }
+      }
+      set previous $point
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      set level [$layer getRoutingLevel]
+      if {$level < $lowest || $level > $highest} {
+        set outside 1
+      }
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set bottom [$via getBottomLayer]
+      set top [$via getTopLayer]
+      if {[$top getRoutingLevel] > $highest} {
+        set outside 1
+      }
+      set layer [expr {[$layer getName] eq [$bottom getName] ? $top : $bottom}]
+    }
+  }
+  if {$outside} {
+    lappend off_layer [$net getName]
+  }
+}
+puts "info  wire segments by layer: [join [lmap {name count} $layer_use {list $name $count}] {, }]"
+check [expr {[llength $off_layer] == 0}] \
+  "[llength $off_layer] signal nets with wires outside [join $routing_layers " to "][first $off_layer]" \
+  "[llength $off_layer] nets off the routing layers"
 
 # violations in the router's reports; a line of no known form fails the report
 proc drc_count {path} {

@@ -128,22 +128,32 @@ doc/images/layout.png: $(PICTURE_DEF) flow/layout_picture.tcl
 
 FLOORPLAN_DEF ?= $(LAYOUT)/placed.def
 FLOORPLAN_LOG ?= $(LAYOUT)/check_floorplan.log
+FLOORPLAN_SETTINGS ?= flow/settings/floorplan.tcl
 
-check-floorplan: $(FLOORPLAN_DEF) scripts/check_floorplan.tcl $(SRAM_VIEWS)
-	@DEF=$(FLOORPLAN_DEF) VIEWS=$(VIEWS) $(OPENROAD) -exit scripts/check_floorplan.tcl > $(FLOORPLAN_LOG) 2>&1; \
+check-floorplan: $(FLOORPLAN_DEF) scripts/check_floorplan.tcl scripts/targets.tcl $(FLOORPLAN_SETTINGS) $(SRAM_VIEWS)
+	@DEF=$(FLOORPLAN_DEF) SETTINGS=$(FLOORPLAN_SETTINGS) VIEWS=$(VIEWS) $(OPENROAD) -exit scripts/check_floorplan.tcl \
+	  > $(FLOORPLAN_LOG) 2>&1; \
 	  status=$$?; grep '^pass\|^FAIL\|^open\|^info\|^floorplan check' $(FLOORPLAN_LOG); exit $$status
 
 # the check must fail on a layout with a turned and a shifted sram, a hit map
-# register between the sram columns and scan_en on the east edge
+# register between the sram columns and scan_en on the east edge, read with a
+# copy of the settings that routes signals up to met5
 $(LAYOUT)/bad/placed.def: $(LAYOUT)/placed.def tests/cases/floorplan_bad.tcl
 	mkdir -p $(@D)
 	DEF=$< BAD_DEF=$@ VIEWS=$(VIEWS) $(OPENROAD) -exit tests/cases/floorplan_bad.tcl > $(@D)/mutate.log 2>&1 \
 	  || { tail -20 $(@D)/mutate.log; exit 1; }
 
-check-floorplan-bad: $(LAYOUT)/bad/placed.def
-	! $(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$< FLOORPLAN_LOG=$(LAYOUT)/bad/check_floorplan.log
+$(LAYOUT)/bad/floorplan.tcl: flow/settings/floorplan.tcl
+	mkdir -p $(@D)
+	sed 's/^set signal_layers {met1 met4}$$/set signal_layers {met1 met5}/' $< > $@
+	grep -q '^set signal_layers {met1 met5}$$' $@
+
+check-floorplan-bad: $(LAYOUT)/bad/placed.def $(LAYOUT)/bad/floorplan.tcl
+	! $(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$< FLOORPLAN_SETTINGS=$(LAYOUT)/bad/floorplan.tcl \
+	  FLOORPLAN_LOG=$(LAYOUT)/bad/check_floorplan.log
 	grep -q 'macros in R0 or MX: .*(R90)' $(LAYOUT)/bad/check_floorplan.log
 	grep -q 'macro top edges .*um above the .*grid: ' $(LAYOUT)/bad/check_floorplan.log
 	grep -q 'general logic in the channels, such as u_hit_capture' $(LAYOUT)/bad/check_floorplan.log
 	grep -q 'scan_en (east, planned north)' $(LAYOUT)/bad/check_floorplan.log
-	@echo "check-floorplan failed on the bad layout, as it must"
+	grep -q "^FAIL  flow's signal layers met1 to met5, target met1 to met4$$" $(LAYOUT)/bad/check_floorplan.log
+	@echo "check-floorplan failed on the bad layout and on the signal layers up to met5, as it must"

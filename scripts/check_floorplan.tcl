@@ -1,5 +1,6 @@
 source flow/settings/kit.tcl
-source flow/settings/floorplan.tcl
+source $::env(SETTINGS)
+source scripts/targets.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -166,8 +167,8 @@ check [expr {[llength $general_cells] == 0}] \
     [expr {[llength $general_cells] ? ", such as [lindex $general_cells 0]" : ""}]]
 
 # pins: side, span of the west band, routing layer
-set bottom [[[[ord::get_db] getTech] findLayer [lindex $signal_layers 0]] getRoutingLevel]
-set top [[[[ord::get_db] getTech] findLayer [lindex $signal_layers 1]] getRoutingLevel]
+set bottom [[[[ord::get_db] getTech] findLayer [lindex $routing_layers 0]] getRoutingLevel]
+set top [[[[ord::get_db] getTech] findLayer [lindex $routing_layers 1]] getRoutingLevel]
 set wrong_side {}
 set wrong_layer {}
 set outside_band {}
@@ -208,7 +209,11 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {[llength $wrong_side] == 0}] "pin sides[expr {[llength $wrong_side] ? ": [lrange $wrong_side 0 4]" : ""}]"
 check [expr {[llength $outside_band] == 0}] "north and south pins within the west band[expr {[llength $outside_band] ? ": [lrange $outside_band 0 4]" : ""}]"
-check [expr {[llength $wrong_layer] == 0}] "pins on [join $signal_layers " to "][expr {[llength $wrong_layer] ? ": [lrange $wrong_layer 0 4]" : ""}]"
+check [expr {[llength $wrong_layer] == 0}] "pins on [join $routing_layers " to "][expr {[llength $wrong_layer] ? ": [lrange $wrong_layer 0 4]" : ""}]"
+
+# the flow's routing layers
+check [expr {$signal_layers eq $routing_layers}] \
+  "flow's signal layers [join $signal_layers " to "], target [join $routing_layers " to "]"
 
 # hit map from the north: wire channels in order, then strip channels in order
 set sequence {}

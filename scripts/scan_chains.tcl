@@ -1,5 +1,6 @@
 source flow/settings/kit.tcl
 source flow/settings/place.tcl
+source scripts/targets.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -68,8 +69,8 @@ set chains 0
 while {[$block findBTerm "$scan_in_port\[$chains\]"] ne "NULL"} {
   incr chains
 }
-if {$chains == 0} {
-  error_line "no $scan_in_port ports"
+if {$chains != $scan_chain_count} {
+  error_line "$chains $scan_in_port ports, target $scan_chain_count chains"
 }
 
 set lengths {}
@@ -171,6 +172,9 @@ if {$reset_flops == 0} {
 }
 
 puts "FIGURE scan_chains [llength $lengths]"
+if {[llength $lengths] != $scan_chain_count} {
+  error_line "[llength $lengths] chains traced whole, target $scan_chain_count"
+}
 puts "FIGURE scan_flops $flop_count"
 if {[llength $lengths] == $chains && $chains > 0} {
   set longest [tcl::mathfunc::max {*}$lengths]
@@ -179,15 +183,17 @@ if {[llength $lengths] == $chains && $chains > 0} {
   puts "FIGURE scan_chain_longest $longest"
   puts "FIGURE scan_chain_shortest $shortest"
   puts [format "FIGURE scan_chain_spread_pct %.2f" $spread]
-  if {$spread > 10.0} {
-    error_line [format "the longest chain is %.2f%% longer than the shortest, against 10%%" $spread]
+  if {$spread > $scan_chain_spread_pct} {
+    error_line [format "the longest chain is %.2f%% longer than the shortest, against %.0f%%" $spread $scan_chain_spread_pct]
   }
   lappend plusargs "+chains=$chains" "+longest=$longest"
 }
 
-set file [open $::env(PLUSARGS) w]
-puts $file [join $plusargs \n]
-close $file
+if {[info exists ::env(PLUSARGS)]} {
+  set file [open $::env(PLUSARGS) w]
+  puts $file [join $plusargs \n]
+  close $file
+}
 if {[info exists ::env(NETLIST)]} {
   write_verilog $::env(NETLIST)
 }

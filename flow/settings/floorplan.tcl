@@ -64,6 +64,3 @@ set tap_distance 14
 set signal_layers {met1 met4}
 set supply_top_layer met5
 
-# check targets
-set utilization_range {0.50 0.68}
-set aspect_range {1.3 1.5}

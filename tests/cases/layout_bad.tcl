@@ -9,6 +9,19 @@ set net [$block findNet [lindex $names 0]]
 odb::dbWire_destroy [$net getWire]
 puts "layout_bad: wires of [$net getName] removed"
 
+# a second routed net given a wire on met5, above the signal layers
+set net [$block findNet [lindex $names 1]]
+set core [$block getCoreArea]
+set x [expr {([$core xMin] + [$core xMax]) / 2}]
+set y [expr {([$core yMin] + [$core yMax]) / 2}]
+set encoder [odb::dbWireEncoder]
+$encoder append [$net getWire]
+$encoder newPath [[[ord::get_db] getTech] findLayer met5] ROUTED
+$encoder addPoint $x $y
+$encoder addPoint [expr {$x + 20000}] $y
+$encoder end
+puts "layout_bad: [$net getName] given a wire on met5"
+
 # a register of the hit map with its VGND pin left open
 set registers [lsort [lmap inst [$block getInsts] {
   expr {[string match u_hit_capture.* [$inst getName]] && [$inst findITerm VGND] ne "NULL" ? [$inst getName] : [continue]}}]]
