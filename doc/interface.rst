@@ -197,7 +197,11 @@ bits 31:24. The register is loaded when a read request is acknowledged, with
 the word read, or with zero where the read ends in error. A write, a read
 that is aborted and a read withdrawn by a ring reset leave it unchanged, so
 while a read is busy a fetch returns the data of the read before it. The
-register is not reset.
+node writes the status byte from the outcome and the data bytes from the
+register as they pass, so where the read is acknowledged while a fetch
+passes, that fetch reads busy and its data bytes hold the new word from the
+byte at which the register loaded on. A fetch that returns done or error
+always carries the word of that read. The register is not reset.
 
 Address map
 ~~~~~~~~~~~
@@ -258,7 +262,8 @@ Bits   Field            Access           Reset Use
 ====== ================ ================ ===== ==========================================================
 
 Any write to status clears both counters, whatever the data. An event in
-the cycle of the write is not counted.
+the cycle of the write is not counted. A read returns both counters as they
+stood at one core_clk edge while the read is performed.
 
 Channel masks
 ^^^^^^^^^^^^^
@@ -349,6 +354,32 @@ acknowledge returns through the ring node's synchronizer. A fetch sent
 directly behind the frame can therefore still find it busy, and a second
 request sent directly behind the first can be refused.
 
+Both waits are bounded. Let edge f be the ring_clk edge at which the node
+samples the last byte of an accepted write or read frame, with the core out
+of reset. A fetch whose command byte the node samples at edge f+9 or later
+returns the final outcome, and a write or read request whose command byte it
+samples at edge f+12 or later is taken. The bounds follow from the
+synchronizers and the access time:
+
+#. The node raises the request at edge f+1.
+#. The request reaches the core's synchronizer within one core_clk cycle
+   (the bound on the crossing). Its first stage takes it at the first or
+   second core_clk edge after that, the second stage one edge later, and the
+   core accepts the request at the next edge, within five cycles.
+#. The access ends, and the acknowledge rises, within ten cycles of the
+   accept (Sector logic specification, Minimum length).
+#. The acknowledge reaches the node's synchronizer within one more cycle,
+   16 core_clk cycles (160 ns) after edge f+1 at most, so its first stage
+   takes it at edge f+5 or f+6 and its second by f+7. The node records the
+   outcome and drops the request by edge f+8, and a fetch sampled from f+9
+   on returns it.
+#. The core sees the request low within four core_clk cycles and drops the
+   acknowledge at the next edge. The low level reaches the node's
+   synchronizer within 60 ns of edge f+8, plus the difference between the
+   insertion delays of the two clocks (under 10 ns), well ahead of edge
+   f+10. The two stages take it at edges f+10 and f+11, and a request is
+   taken from edge f+12.
+
 Writes can be streamed. The host sends each write once it has seen the
 previous one accepted, and resends refused ones. A fetch at the end returns
 the outcome of the last accepted write only, so an error or abort of an
@@ -370,10 +401,10 @@ mask or threshold write and a crossing in flight         order free: the crossin
 confirmation write                                       all four copies at the same edge
 write or read request while an access is in progress     refused, not performed, outcome unchanged
 write or read request while the core is in reset         refused, not performed, outcome unchanged
-fetch while an access is in progress                     busy, with the read data of the read before it
+fetch while an access is in progress                     busy, with the read data of the read before it, or from some byte on the word of a read that is acknowledged while the fetch passes
 fetch while the core is in reset                         returns the outcome; an access cut by the reset reads aborted
 accepted frame that ends early or runs past eight bytes  not performed, outcome unchanged
-core reset during a ring access                          outcome aborted; the access is performed whole or not at all
+core reset during a ring access                          outcome aborted; the access is performed whole or not at all, except at the slow corner, where a map write can go to a wrong address (Sector logic specification, Core reset)
 core reset between the status byte and the frame end     command not performed, outcome aborted
 ring reset during a ring access                          the core finishes the access and sends no acknowledge; the outcome is lost with the ring reset
 ring reset during a write or read frame to this node     performed if the node raised the request at or before edge j, at which the first stage took the low level; may be performed if at edge j+1; not performed later; a fetch after the reset returns none

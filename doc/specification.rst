@@ -39,7 +39,8 @@ A strobe is accepted when no strobe was accepted in the cycle before.
 Otherwise it is dropped, its hit map is never loaded, and the overrun
 counter counts it. Accepted crossings are therefore at least two cycles
 apart. The crossing number is the count of accepted crossings since the end
-of the core reset, modulo 4, starting at 0.
+of the core reset, modulo 4, starting at 0. The first crossing accepted after
+a core reset is number 0.
 
 Channel masks
 ~~~~~~~~~~~~~
@@ -233,7 +234,11 @@ Edge Work                                                             Unit
 The latency is 15 cycles, against 16 allowed. With ``PIVOT_PASSES`` = 2 the
 pivots are evaluated in two halves at edges 2 and 3 from the held input
 register, every later edge moves by one, and the latency is 16 against 17
-allowed. No memory read has a second stage.
+allowed. The channel masks are then applied as the input registers load at
+edge 1 rather than at edge 2, because the second half reads the input
+registers one edge after the first, and a mask write between the two edges
+would otherwise give the two halves of one crossing different masks. No
+memory read has a second stage.
 
 Confirmation copy *k* serves regions 2k (port 0) and 2k+1 (port 1). The
 memories return read data after the falling edge of their clock, so each
@@ -275,6 +280,9 @@ core_clk    9.98 ns (func), 40 ns (test)  2.5 times the 40.08 MHz crossing clock
 ring_clk    40 ns                         asynchronous to core_clk
 =========== ============================= =======================================
 
+ring_clk may stop while no frame passes the node and no access is in
+progress.
+
 =========== ============ ============== ==========
 Mode        ``scan_en``  ``test_mode``  core_clk
 =========== ============ ============== ==========
@@ -296,8 +304,18 @@ would clear the memory control registers and the memory clock gate enables
 at an arbitrary time during a ring write, and a memory could then see a short clock pulse or a
 control change inside its setup window. With the assertion synchronized, an
 access that a memory latched at an edge completes, and the clearing of its
-controls after that edge is a timed path. core_clk must run while
-``core_rst_n`` is low.
+controls after that edge starts from a core_clk edge. It runs from the
+second stage through the clear pins and clear arcs of the control registers
+(``roi_valid``, ``best_valid``, and the map, copy and write selects of the
+ring access) to 156 memory inputs and clock gate enables, and the project's
+core reset memory check (make check-core-reset-memory) times these paths
+for setup at the next edge and hold at the same edge. Hold is met at every
+corner and setup at tt and ff. At ss the clearing reaches 131 of the 156
+after the next edge, by up to 6.135 ns, because the reset net takes about
+7 ns from the synchronizer to the clear pins. At that corner a memory can
+therefore take old and cleared controls together at the next edge, and a
+ring write to a map that the reset cuts can write its data to a wrong
+address. core_clk must run while ``core_rst_n`` is low.
 
 The path from the ``core_rst_n`` pin to the first stage is bounded to one
 core_clk cycle, so a fall or a rise counts at the first core_clk edge after
