@@ -895,3 +895,76 @@ build gives byte for byte (Clock power of release 2.1, Result).
        lane on 8 cores and the function lane on the rest, each with its own
        log. Every step still runs once, and a failed or unrun step fails CI.
      - A timed CI run of release 2.1, whose time the README gives.
+
+Review of release 2.2
+---------------------
+
+Release 2.2 changes the two-pass build and the project's checks, and keeps
+the one-pass netlist and layout of release 2.1 byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 32 23
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R22-1
+     - medium
+     - With two pivot passes the second half of the pivots read the held
+       input registers one edge after the first, each half through the live
+       channel masks. A mask write at edge 2 of a crossing gave its first
+       half the old word and its second half the new one, so strip pivot 40
+       counted and strip pivot 56, masked by the same word, did not. The
+       one-pass build reads every mask at edge 2 and was not affected, and
+       no other configuration value is read at more than one edge.
+     - With two passes the masks are applied as the input registers load at
+       edge 1, so both halves read one mask value. The latency of 16 cycles
+       and the interval of 2 cycles are unchanged, the two-pass build
+       synthesizes to 31,608 cells against 31,465 (39,558 at one pass), and
+       the one-pass netlist is the same file as in release 2.1.
+     - Test mask_race of the testbench in make bench-two-pass, and
+       bench-mask-race-bad, which must fail on a copy that masks behind the
+       input registers again.
+   * - R22-2
+     - medium
+     - The core reset's clearing of the memory controls was described as a
+       timed path, but sign-off leaves clear arcs out of its path search and
+       no check timed it. Timed through the clear arcs, setup at ss misses
+       by up to 6.135 ns at 131 of 156 memory inputs and gate enables.
+     - make check-core-reset-memory times the paths at ss, tt and ff for
+       setup and hold. Hold is met at every corner and setup at tt and ff.
+       The miss at ss stays listed (core_reset_memory_setup_ss) with its
+       figure, and the specification and interface state its effect.
+       Clearing the memory controls through timed paths changes the
+       netlist and is not part of this release.
+     - make check-core-reset-memory, and check-core-reset-memory-bad, which
+       must fail at tt with a 9 ns clear arc on the select register of
+       window map 0.
+   * - R22-3
+     - low
+     - CI traced no scan chain and read no layer of a routed wire, and the
+       floorplan check took the signal layers from the flow's own settings,
+       so a change of the stitching or of the routing layers passed CI.
+     - The targets of the floorplan, scan and layout checks stand in
+       scripts/targets.tcl, which the flow never reads. CI traces the 16
+       chains on the placed design (make check-chains), the layout check
+       requires every signal wire on met1 to met4, and the floorplan check
+       compares the flow's signal layers with the target.
+     - make check-chains-bad (a chain that skips a flop, and 60 flops moved
+       from chain 1 to chain 0), check-layout-bad (a wire on met5) and
+       check-floorplan-bad (settings with met5), all in CI.
+   * - R22-4
+     - low
+     - The interface said that a busy fetch returns the read data of the
+       read before it, but a read acknowledged while the fetch passes loads
+       its word into the data bytes from that byte on. The number of the
+       first crossing after a core reset, the bounds on a fetch and a new
+       request after a frame, whether ring_clk may stop, and the edge at
+       which a status read takes the counters were not given.
+     - The interface and the specification give each (Sector logic
+       interface, Outcome and read data, Sequences and Status; Sector logic
+       specification, Crossings and Clocks, resets and modes).
+     - Documents only.

@@ -273,7 +273,12 @@ resets). A start-up takes these steps:
    the maps are loaded.
 
 After a core reset alone, the control register and the masks are written
-again, and the maps are kept. A ring reset may be asserted at any time,
+again, and the maps are kept. At the slow corner the clearing of the memory
+controls misses the next core_clk edge (Sector logic specification, Core
+reset), so a map write that a core reset cuts can land at a wrong address.
+The host avoids it by asserting ``core_rst_n`` only when no write to a
+window or confirmation map is in progress, or by reading back the maps
+after such a reset. A ring reset may be asserted at any time,
 also while frames pass the node. The node enters reset at a ring_clk edge,
 and its outputs change only just after an edge, so a frame that passes it
 leaves whole or cut at a byte boundary, and a cut frame reaches the next
