@@ -933,7 +933,7 @@ layout is that of release 2.1, split by section with make clock-breakdown.
      - 19.32 mW
      - 16.30 mW
 
-The balance cells take 0.74 mW of the 2.1 total, against 2.32 mW in release
+The balance cells take 1.02 mW of the 2.1 total, against 2.32 mW in release
 2.0. On the sustained workload the root gate is open in 99.8% of the cycles,
 59 bank gates and gates on the free branch in about 40%, 24 memory and
 capture gates in 11 to 17%, and 38 gates (configuration masks, ring data and
