@@ -369,16 +369,16 @@ synchronizers and the access time:
 #. The access ends, and the acknowledge rises, within ten cycles of the
    accept (Sector logic specification, Minimum length).
 #. The acknowledge reaches the node's synchronizer within one more cycle,
-   16 core_clk cycles (160 ns) after edge f+1 at most, so its first stage
-   takes it at edge f+5 or f+6 and its second by f+7. The node records the
-   outcome and drops the request by edge f+8, and a fetch sampled from f+9
-   on returns it.
+   16 core_clk cycles (160 ns) after edge f+1, plus the difference between
+   the insertion delays of the two clocks (under 10 ns). Its first stage
+   takes it by edge f+6 and its second by f+7. The node records the outcome
+   and drops the request by edge f+8, and a fetch whose command byte is
+   sampled from f+9 on returns it.
 #. The core sees the request low within four core_clk cycles and drops the
    acknowledge at the next edge. The low level reaches the node's
-   synchronizer within 60 ns of edge f+8, plus the difference between the
-   insertion delays of the two clocks (under 10 ns), well ahead of edge
-   f+10. The two stages take it at edges f+10 and f+11, and a request is
-   taken from edge f+12.
+   synchronizer within 60 ns of edge f+8, plus the same difference, well
+   ahead of edge f+10. The two stages take it by edges f+10 and f+11, and
+   a request is taken from edge f+12.
 
 Writes can be streamed. The host sends each write once it has seen the
 previous one accepted, and resends refused ones. A fetch at the end returns
