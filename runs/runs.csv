@@ -32,3 +32,6 @@ clock_trial_d,2fe816a (trial work tree),finish,0.109,,0.107,0,,5230648,84615,clo
 clock_trial_g,2fe816a (trial work tree),finish,0.113,,0.112,0,,5230648,83656,clock_power.rst
 signoff_2_1,11b426c (build of 9ffff16's flow),signoff,0.439,0.00,0.072,0,0,5230648,84407,clock_power.rst
 release_2_1,82341e3,signoff,0.439,0.00,0.072,0,0,5230648,84407,release_2_1.rst
+mask_race_2_1,13a56b2 (two passes; testbench of 35c7d93),bench,,,,,,,,release_2_2.rst
+signoff_2_2_working,b882d44 (working build),signoff,0.439,0.00,0.072,0,0,5230648,84407,release_2_2.rst
+release_2_2,5bca38a,signoff,0.439,0.00,0.072,0,0,5230648,84407,release_2_2.rst
