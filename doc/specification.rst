@@ -311,8 +311,8 @@ ring access) to 156 memory inputs and clock gate enables, and the project's
 core reset memory check (make check-core-reset-memory) times these paths
 for setup at the next edge and hold at the same edge. Hold is met at every
 corner and setup at tt and ff. At ss the clearing reaches 131 of the 156
-after the next edge, by up to 6.135 ns, because the reset net takes about
-7 ns from the synchronizer to the clear pins. At that corner a memory can
+after the next edge, by up to 6.135 ns (run release_2_2), because the reset
+net takes about 7 ns from the synchronizer to the clear pins. At that corner a memory can
 therefore take old and cleared controls together at the next edge, and a
 ring write to a map that the reset cuts can write its data to a wrong
 address. core_clk must run while ``core_rst_n`` is low.
