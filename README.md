@@ -9,27 +9,31 @@ and reads its maps and registers. It is one flat level, `sector_logic`, on
 sky130_fd_sc_hd with twelve sky130_sram_2kbyte_1rw1r_32x512_8 macros at
 100.2 MHz, and the same RTL is synthesized on IHP SG13G2 as a reference.
 
-<img src="doc/images/layout.png" alt="routed layout of release 2.1" width="300">
+<img src="doc/images/layout.png" alt="routed layout of releases 2.1 and 2.2" width="300">
 
-**Release 2.1 is commit 82341e3.** One `make signoff` from a clean checkout
-of that commit, run release_2_1 (runs/release_2_1.rst), laid the block out
-from its sources and ended with SIGNOFF OPEN for signoff/sector_logic.toml
-with the locked limits: every sign-off check passed except the clock power
-goal of this release, 16.30 mW against 14.5 mW, which is listed in
-signoff/pending. Every own check passed on that layout. Release 2.1 is a new
-layout of the release 2.0 sources, RTL and `id` (0x534C0200) unchanged, with
-the clock tree designed for power (runs/clock_power.rst). Later commits
-change only documents and run records. Release 2.0 (commit 851c157) stays
-signed off.
+**Release 2.2 is commit 5bca38a.** One `make signoff` from a clean
+checkout of that commit, run release_2_2 (runs/release_2_2.rst), laid the
+block out from its sources and ended with SIGNOFF OPEN for
+signoff/sector_logic.toml with the locked limits: every sign-off check
+passed except the clock power goal of release 2.1, 16.30 mW against
+14.5 mW, which is listed in signoff/pending. Every own check passed on that
+layout, the new core reset memory check with one miss that is listed in
+signoff/pending: at ss the core reset clears the memory controls up to
+6.135 ns after the next core_clk edge. Release 2.2 masks the hits in front of the
+input registers in the two-pass build, adds that check and the CI checks
+of the scan chains and routing layers, and leaves the one-pass netlist and
+layout of release 2.1 byte for byte, `id` 0x534C0200. Later commits change
+only documents and run records. Release 2.0 (commit 851c157) stays signed
+off.
 
 ## Targets and results
 
-Figures come from run release_2_1 on commit 82341e3: the sign-off
+Figures come from run release_2_2 on commit 5bca38a: the sign-off
 command's report (sign-off) or the own check that the row names, both run
 by that `make signoff`. The design is one level, so the sign-off timing is
 the flat timing of the block.
 
-| Target | Specification | Release 2.1 | Source | State |
+| Target | Specification | Release 2.2 | Source | State |
 |---|---|---|---|---|
 | Clock network power | at most 14.5 mW at tt on the sustained workload (release 2.1 goal) | 16.30 mW (19.32 in release 2.0) | sign-off clock_power_mw; clock-breakdown | open |
 | Core clock | 100.2 MHz (9.98 ns) at ss_100C_1v60, 5% OCV, 0.3 ns uncertainty | worst setup slack +0.439 ns at ss (func) | sign-off slack | met |
@@ -44,9 +48,10 @@ the flat timing of the block.
 | SRAM input slew | 0.2 ns (project limit) | 0.152 ns at ss, 0.089 at tt, 0.063 at ff | check-sram-slew | met |
 | Static IR drop | 3% per rail | 0.21% (3.79 mV) on VPWR | sign-off ir | met |
 | Idle power | at most 15% of sustained load | 3.27% at tt | check-idle | met |
-| Routing | met1 to met4, DRC and LVS clean | 0 router and deck violations, LVS and antennas clean | sign-off routing, drc, lvs, antenna | met |
-| Scan | 16 chains within 10% | 16 chains of 640 or 641 flops, shift clean | check-scan | met |
+| Routing | met1 to met4, DRC and LVS clean | every signal wire on met1 to met4, 0 router and deck violations, LVS and antennas clean | check-layout; sign-off routing, drc, lvs, antenna | met |
+| Scan | 16 chains within 10% | 16 chains of 640 or 641 flops on the placed and the routed design, shift clean | check-chains; check-scan | met |
 | Resets | both resets at their minimum length, in each cycle of a transfer, from a random start | 106 cases pass on the RTL and on the routed netlist | sign-off bench; bench-both-resets, bench-netlist | met |
+| Core reset clear to the memories | setup and hold at ss, tt and ff | hold +5.566, +2.863, +1.800 ns at ss, tt, ff; setup +1.550 at tt, +4.543 at ff, -6.135 ns at ss (131 of 156 endpoints) | check-core-reset-memory | open at ss |
 | Ring reset to `ring_out_*` | 16 ns outside the block, with derates and uncertainty | setup +17.598 ns at ss, +20.648 at tt, +21.796 at ff; hold +3.584, +1.733, +1.050 ns | check-ring-reset-output | met |
 | Equivalence | routed netlist equal to the RTL | proved; the RTL equals release 1.2 apart from `id`, and release 2.0 exactly | equivalence; rtl-equivalence; sign-off equiv and rtl | met |
 | IHP reference | cycle-identical outputs | 155,163 core cycles and the ring run, 0 mismatches | reference | met |
@@ -86,9 +91,17 @@ Each release is built and signed off from its own commit with
 | 1.3 | 7a9fd7b | layout of 1.2 with the run both_resets_transfer, the ring reset output check and hand-off views from the release's constraints | release_1_3 (runs/release_1_3.rst) |
 | 2.0 | 851c157 | re-spin from clean sources with 1.1 to 1.3 folded in, one testbench, `id` 0x534C0200 with a metal-settable minor revision | release_2_0 (runs/release_2_0.rst) |
 | 2.1 | 82341e3 | new layout of the 2.0 sources with the clock tree designed for power; clock power goal open | release_2_1 (runs/release_2_1.rst) |
+| 2.2 | 5bca38a | two-pass build masks the hits at the input registers; core reset memory check; scan chains and routing layers checked in CI; layout of 2.1 | release_2_2 (runs/release_2_2.rst) |
 
 ## Open
 
+- Core reset clearing of the memory controls: at ss it reaches 131 of the
+  156 memory inputs and clock gate enables that it drives after the next
+  core_clk edge, by up to 6.135 ns, listed in signoff/pending
+  (core_reset_memory_setup_ss). The reset net takes about 7 ns to the clear
+  pins. A map write that a core reset cuts can then go to a wrong address at
+  that corner (doc/integration.rst, Resets, gives the host's workaround).
+  Clearing the memory controls through timed paths needs a netlist change.
 - Clock network power: 16.30 mW against the goal of 14.5 mW, listed in
   signoff/pending. The distribution to 108 gates spread over the die
   switches in every cycle (4.5 mW), and the trees of the gates open in 40%
@@ -107,7 +120,9 @@ Each release is built and signed off from its own commit with
   bench-gate, with the root gate probe, fails on it.
 - The sign-off timing leaves the clear-to-output arcs out of its path
   search, so the own check-ring-reset-output stands in for the path from
-  the ring reset synchronizer to `ring_out_*`, on the flow's extraction.
+  the ring reset synchronizer to `ring_out_*`, and check-core-reset-memory
+  for the paths from the core reset synchronizer to the memories, on the
+  flow's extraction.
 - The SRAM views are typical only, so SRAM paths at ss and ff, their power
   and the drop are estimates, and the hand-off models carry no derates. The
   models can't carry the 10 ns bound on `ring_rst_n`; it travels in the func
@@ -125,6 +140,9 @@ Each release is built and signed off from its own commit with
 - make check-skew judges func mode only; in shift and capture core_clk also
   reaches the 108 ring registers through the clock mux, which the sign-off
   figure clock_skew_ns covers (0.420 ns) but no project limit does.
+- The two-pass build is synthesized and simulated, not laid out. The
+  interface's bounds on a fetch and on a new request after a frame are
+  derived in the document, not measured by a test.
 - The metal revision procedure (doc/integration.rst, Metal revision) has no
   make stage; only the layout check's bad case moves a revision bit.
 - The four-state check can't see a lost reset on `ring_out_frame` (its D is
@@ -147,14 +165,14 @@ Each release is built and signed off from its own commit with
 
 CI (.ci/run, its steps from `make ci-steps`) runs the lock, design, bench,
 mutant and coverage checks, synthesis and the layout at full size through
-routing with the early sign-off, the floorplan and layout gates and their
-bad cases, the equivalence of the routed netlist with its bad case, and
-the own bench runs with theirs. The steps run in the two lanes of
-`make ci-lanes` side by side, the layout lane on 8 cores and the function
-lane on the other 7, each with its own log in build/ci/lanes/. A clean clone
-of commit 82341e3 with an empty HOME ran it alone in 14.7 minutes (21
-passed, 0 failed; the function lane ended after 10.6 minutes), against the
-aim of 30 minutes and 32.8 minutes in one sequence for release 2.0.
+routing with the early sign-off, the floorplan, scan chain and layout gates
+with the targets of scripts/targets.tcl and their bad cases, the
+equivalence of the routed netlist with its bad case, and the own bench runs
+with theirs. The steps run in the two lanes of `make ci-lanes` side by
+side, the layout lane on 8 cores and the function lane on the other 7, each with its own log in build/ci/lanes/. A clean clone
+of commit ec324e6 (the sources of release 2.2) with an empty HOME ran it
+alone in 11.8 minutes (24 passed, 0 failed; the function lane ended after
+8.9 minutes), against the aim of 30 minutes.
 
 Sign-off is the installed `signoff` command, configured in
 signoff/sector_logic.toml with the locked limits; only SIGNOFF PASS counts.
