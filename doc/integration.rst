@@ -9,13 +9,15 @@ inputs on the south edge. Ports, registers and the ring protocol are given
 in Sector logic interface, and the function and its derivations in Sector
 logic specification.
 
-These notes describe release 2.1. Its layout is built from the sources of
-release 2.0 with the clock tree designed for power (Sector logic
-specification, Clock tree and gating), and is not an ECO of an earlier
-layout. Unless a row names another source, the figures come from run
-signoff_2_1, the sign-off run with its own checks on the layout of the 2.1
-flow, which the release run rebuilds byte for byte, and from the committed
-constraints and sign-off configuration. The outline and the pin table are read from the
+These notes describe release 2.2, whose layout is that of release 2.1 byte
+for byte. That layout is built from the sources of release 2.0 with the
+clock tree designed for power (Sector logic specification, Clock tree and
+gating), and is not an ECO of an earlier layout. Release 2.2 changes the
+two-pass build and the project's checks only. Unless a row names another
+source, the figures come from run signoff_2_1, the sign-off run with its
+own checks on the layout of the 2.1 flow, which runs release_2_1 and
+release_2_2 rebuild byte for byte, and from the committed constraints and
+sign-off configuration. The outline and the pin table are read from the
 routed layout, ``build/layout/final.def``.
 
 Outline
