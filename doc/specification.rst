@@ -1111,11 +1111,14 @@ chains.
 RTL freeze
 ----------
 
-The RTL of release 2.0 is frozen, and release 2.1 changes none of it. An RTL change needs a reason from a
-sign-off report, a review item or a failing test, and the coverage check
-runs in continuous integration with the bench, mutant and layout checks. A
-new minor revision is made in metal on the layout of the release, with the
-sources following it (Sector logic integration, Metal revision).
+The RTL of release 2.0 is frozen. Release 2.1 changes none of it. Release
+2.2 changes the two-pass build only, where the channel masks are applied as
+the input registers load (Pipeline); the one-pass netlist is that of
+release 2.1. An RTL change needs a reason from a sign-off report, a review
+item or a failing test, and the coverage check runs in continuous
+integration with the bench, mutant and layout checks. A new minor revision
+is made in metal on the layout of the release, with the sources following
+it (Sector logic integration, Metal revision).
 
 Release history
 ---------------
@@ -1136,8 +1139,11 @@ Release Commit                 Change
                                from tie cells
 2.1     82341e3                new layout of the 2.0 sources with the clock tree designed for
                                power (Clock tree and gating); RTL and id unchanged
+2.2     5bca38a                two-pass build masks the hits as the input registers load;
+                               core reset memory check; scan chains and routing layers
+                               checked in CI; layout of 2.1
 ======= ====================== ===============================================================
 
-Releases 1.0 to 1.3 read 0x534C0100 in ``id``, releases 2.0 and 2.1 read
+Releases 1.0 to 1.3 read 0x534C0100 in ``id``, releases 2.0 to 2.2 read
 0x534C0200, and each is built and signed off from its own commit with
-``make signoff``. The main line builds release 2.1 alone.
+``make signoff``. The main line builds release 2.2 alone.
